@@ -1,0 +1,19 @@
+# Tool commands for the flow
+
+THREADS ?= 8
+SDC_LIBRARY ?= /opt/signoff
+
+# Synthesis: $(call synthesize,TOP,FILE_LIST,SDC,OUT_DIR,BLACKBOX)
+synthesize = gatesyn tools/synth.tcl top $(1) files $(2) sdc $(3) tech $(TECH_DIR) \
+  out $(4) threads $(THREADS) sdc_dir $(SDC_LIBRARY) $(if $(5),blackbox $(5))
+
+# Place and route: $(call layout,SCRIPT)
+layout = laypnr -threads $(THREADS) -exit $(1)
+
+# Simulation: $(call simulate,FILE_LIST,TOP)
+simulate = poppy sim --threads $(THREADS) --build-threads $(THREADS) -f $(1) --top $(2)
+
+# Equivalence: $(call prove,JOB)
+# The job file pins the checker's threads (key threads).
+prove = eqcheck --config $(1)
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
