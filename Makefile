@@ -1,0 +1,154 @@
+# Malegaon-TWA layout flow
+
+include tools/tools.mk
+
+BUILD := build
+TECH_DIR := $(BUILD)/tech
+FLOW_DIR := flow
+TILE := $(BUILD)/twa_tile
+TOP := $(BUILD)/twa_top
+
+RTL := rtl/twa_pkg.sv $(filter-out rtl/twa_pkg.sv,$(sort $(wildcard rtl/twa_*.sv)))
+TOP_UNITS := $(addprefix rtl/,twa_top.sv twa_west.sv twa_spine.sv twa_reduce.sv twa_fadd.sv \
+  twa_east.sv twa_apb.sv twa_cdc.sv)
+TILE_RTL ?= $(filter-out $(TOP_UNITS),$(RTL))
+TOP_RTL ?= $(RTL)
+TILE_SDC ?= constraints/twa_tile.func.sdc
+TOP_SDC ?= constraints/twa_top.func.sdc
+
+TILE_VIEWS := $(TILE)/views/twa_tile.lef $(foreach corner,SS TT FF,$(TILE)/views/twa_tile_$(corner).lib)
+COMMON := $(TECH_DIR)/tech.tcl $(FLOW_DIR)/lib/common.tcl
+
+export TECH_DIR FLOW_DIR
+
+.PHONY: all tech place views images \
+  tile-synth tile-floorplan tile-scan tile-place tile-views tile-image \
+  top-synth top-floorplan top-scan top-place top-image clean-tile clean-top
+
+all: place
+
+tech: $(TECH_DIR)/tech.tcl
+tile-synth: $(TILE)/synth.v
+tile-floorplan: $(TILE)/floorplan.odb
+tile-scan: $(TILE)/scan.odb
+tile-place: $(TILE)/place.def
+tile-views: $(TILE_VIEWS)
+tile-image: $(TILE)/reports/place.png
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/floorplan.odb
+top-scan: $(TOP)/scan.odb
+top-place: $(TOP)/place.def
+top-image: $(TOP)/reports/place.png
+place: tile-place top-place
+views: tile-views
+images: tile-image top-image
+
+# Technology set-up and approved cells
+$(TECH_DIR)/tech.tcl: $(FLOW_DIR)/tech/make_tech.tcl
+	tclsh $< $(TECH_DIR)
+
+# Synthesis, the tile alone and the top around a black-box tile
+$(BUILD)/%/files.f:
+	@mkdir -p $(@D)
+	printf '%s\n' $(abspath $^) > $@
+
+$(TILE)/files.f: $(TILE_RTL)
+$(TOP)/files.f: $(TOP_RTL)
+
+$(TILE)/synth.v: $(TILE)/files.f $(TILE_RTL) $(TILE_SDC) tools/synth.tcl $(TECH_DIR)/tech.tcl
+	$(call synthesize,twa_tile,$<,$(TILE_SDC),$(TILE)) > $(TILE)/synth.log 2>&1 \
+	  || (tail -40 $(TILE)/synth.log; exit 1)
+	@tail -12 $(TILE)/synth.log
+
+$(TOP)/synth.v: $(TOP)/files.f $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TECH_DIR)/tech.tcl
+	$(call synthesize,twa_top,$<,$(TOP_SDC),$(TOP),twa_tile) > $(TOP)/synth.log 2>&1 \
+	  || (tail -40 $(TOP)/synth.log; exit 1)
+	@tail -12 $(TOP)/synth.log
+
+# Layout stages, a database each
+run_stage = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC=$(2) \
+  BLOCK_VIEWS=$(TILE)/views $(call layout,$(FLOW_DIR)/stages/$(3).tcl) \
+  > $(BUILD)/$(1)/$(or $(4),$(3)).log 2>&1 || (tail -40 $(BUILD)/$(1)/$(or $(4),$(3)).log; exit 1)
+
+$(TILE)/floorplan.odb: $(TILE)/synth.v $(TILE_SDC) $(COMMON) $(FLOW_DIR)/stages/floorplan.tcl \
+  $(FLOW_DIR)/twa_tile/setup.tcl $(FLOW_DIR)/twa_tile/floorplan.tcl
+	$(call run_stage,twa_tile,$(TILE_SDC),floorplan)
+	@grep '^floorplan:' $(TILE)/floorplan.log
+
+$(TOP)/floorplan.odb: $(TOP)/synth.v $(TOP_SDC) $(TILE_VIEWS) $(COMMON) $(FLOW_DIR)/stages/floorplan.tcl \
+  $(FLOW_DIR)/twa_top/setup.tcl $(FLOW_DIR)/twa_top/floorplan.tcl
+	$(call run_stage,twa_top,$(TOP_SDC),floorplan)
+	@grep '^floorplan:' $(TOP)/floorplan.log
+
+$(BUILD)/%/scan.odb: $(BUILD)/%/floorplan.odb $(COMMON) $(FLOW_DIR)/stages/scan.tcl $(FLOW_DIR)/lib/scan.tcl \
+  $(FLOW_DIR)/%/setup.tcl
+	$(call run_stage,$*,none,scan)
+	@grep '^scan:' $(BUILD)/$*/scan.log
+
+$(TILE)/place.odb $(TILE)/place.def &: $(TILE)/scan.odb $(TILE_SDC) $(COMMON) $(FLOW_DIR)/stages/place.tcl \
+  $(FLOW_DIR)/twa_tile/clock.tcl $(FLOW_DIR)/twa_tile/eco.tcl $(FLOW_DIR)/twa_tile/setup.tcl
+	$(call run_stage,twa_tile,$(TILE_SDC),place)
+	@grep -E '^(global_place|place):' $(TILE)/place.log
+
+$(TOP)/place.odb $(TOP)/place.def &: $(TOP)/scan.odb $(TOP_SDC) $(COMMON) $(FLOW_DIR)/stages/place.tcl \
+  $(FLOW_DIR)/twa_top/clock.tcl $(FLOW_DIR)/twa_top/eco.tcl $(FLOW_DIR)/twa_top/setup.tcl
+	$(call run_stage,twa_top,$(TOP_SDC),place)
+	@grep -E '^(global_place|place):' $(TOP)/place.log
+
+# Tile views for the top, one corner a session
+# The constraints lose set_driving_cell, which would count the clock port's
+# driver into every arc of the model.
+$(TILE)/views/views.sdc: $(TILE_SDC)
+	@mkdir -p $(@D)
+	grep -v '^\s*set_driving_cell' $< > $@
+
+$(TILE)/views/twa_tile_%.lib: $(TILE)/place.odb $(TILE)/views/views.sdc $(COMMON) $(FLOW_DIR)/stages/views.tcl
+	CORNER=$* $(call run_stage,twa_tile,$(TILE)/views/views.sdc,views,views_$*)
+
+$(TILE)/views/twa_tile.lef: $(TILE)/views/twa_tile_SS.lib
+
+# Pictures of the placed levels
+$(BUILD)/%/reports/place.png: $(BUILD)/%/place.def $(FLOW_DIR)/stages/image.tcl
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* BLOCK_VIEWS=$(TILE)/views QT_QPA_PLATFORM=offscreen \
+	  openroad -exit $(FLOW_DIR)/stages/image.tcl > $(BUILD)/$*/image.log 2>&1 \
+	  || (tail -20 $(BUILD)/$*/image.log; exit 1)
+
+clean-tile:
+	rm -rf $(TILE)
+
+clean-top:
+	rm -rf $(TOP)
+
+include tests/floorplan.mk
+
+# Checks run in continuous integration
+SIGNOFF_JOBS ?= 8
+FUNCTION_CHECKS ?= lock,design,bench
+LEVELS := twa_tile twa_top
+
+.PHONY: ci check-tools function early regress $(addprefix function-,$(LEVELS)) $(addprefix early-,$(LEVELS))
+
+check-tools:
+	@for tool in $(TOOL_COMMANDS) signoff openroad; do \
+	  command -v $$tool >/dev/null 2>&1 || { echo "check-tools: $$tool not found"; exit 1; }; done
+	@echo "check-tools: all tools found"
+
+function: $(addprefix function-,$(LEVELS))
+
+$(addprefix function-,$(LEVELS)): function-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/$*.function
+
+early: $(addprefix early-,$(LEVELS))
+
+$(addprefix early-,$(LEVELS)): early-%: $(BUILD)/%/place.def
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --early $< --out $(BUILD)/ci/$*.early
+
+regress:
+	bash tests/run_lanes.sh
+
+ci: check-tools
+	$(MAKE) function
+	$(MAKE) place views images
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) regress

@@ -1,0 +1,61 @@
+# Shared layout procedures
+
+source [file join $::env(TECH_DIR) tech.tcl]
+set stage_start [clock milliseconds]
+
+proc stage_path {name} {
+  return [file join $::env(BUILD_DIR) $name]
+}
+
+proc report_path {name} {
+  file mkdir [file join $::env(BUILD_DIR) reports]
+  return [file normalize [file join $::env(BUILD_DIR) reports $name]]
+}
+
+# Read technology, cell and block views
+proc read_views {corner} {
+  global tech_lef cell_lefs macro_lefs macro_libs block_lefs block_libs
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs $block_lefs] {
+    read_lef $lef
+  }
+  global cell_libs_$corner
+  foreach lib [concat [set cell_libs_$corner] $macro_libs] {
+    read_liberty $lib
+  }
+  foreach lib [dict get $block_libs $corner] {
+    read_liberty $lib
+  }
+}
+
+# Load the constraints and the wire model
+proc read_timing {sdc} {
+  global rc_file dont_use_cells
+  read_sdc $sdc
+  source $rc_file
+  set_dont_use $dont_use_cells
+}
+
+# Write setup timing at the loaded corner
+proc report_setup {prefix} {
+  set file [report_path $prefix.timing.txt]
+  tee -quiet -file $file {report_worst_slack -max -digits 1}
+  tee -quiet -append -file $file {report_tns -digits 1}
+  tee -quiet -append -file $file {report_checks -path_delay max -group_path_count 20 \
+    -sort_by_slack -format end -digits 1}
+  tee -quiet -append -file $file {report_checks -path_delay max -group_path_count 5 \
+    -sort_by_slack -format full_clock_expanded -fields {slew cap input_pin fanout} -digits 1}
+  tee -quiet -append -file $file {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  tee -quiet -file [report_path $prefix.area.txt] {report_design_area}
+  tee -quiet -append -file [report_path $prefix.area.txt] {report_cell_usage -verbose}
+  puts [format "%s: worst slack %.1f, tns %.1f" $prefix [worst_slack -max] [total_negative_slack -max]]
+}
+
+# Record the wall time of a stage
+proc finish_stage {name} {
+  set seconds [expr {([clock milliseconds] - $::stage_start) / 1000.0}]
+  set file [open [report_path runtime.txt] a]
+  puts $file [format "%-12s %8.1f s" $name $seconds]
+  close $file
+  puts [format "%s: %.1f s" $name $seconds]
+}

@@ -1,0 +1,22 @@
+# Picture of a placed level
+
+source [file join $::env(FLOW_DIR) lib common.tcl]
+source [file join $::env(FLOW_DIR) $::env(LEVEL) setup.tcl]
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs $block_lefs] {
+  read_lef $lef
+}
+read_def [stage_path place.def]
+
+# Draw the cells without the power grid
+set view {
+  gui::fit
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Misc/Instances/*" visible false
+  gui::set_display_controls "Misc/Detailed view" visible true
+  save_image -width 2000 $::image_file
+}
+set image_file [report_path place.png]
+gui::show $view false
