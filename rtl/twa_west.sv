@@ -1,0 +1,607 @@
+// West band
+
+module twa_west
+  import twa_pkg::*;
+(
+  input  logic                             clk,
+  input  logic                             rst_n,
+  input  logic                             scan_en,
+
+  // operand bus
+  input  logic                             op_valid,
+  input  logic                             op_stream,
+  input  logic                             op_swap,
+  input  logic [1:0]                       op_load,
+  input  logic [8:0]                       op_sel,
+  input  logic [TILES*BLOCK_BITS-1:0]      op_data,
+  output logic                             op_ready,
+  output logic                             op_loaded,
+
+  // write port
+  input  logic                             wr_valid,
+  input  logic [2:0]                       wr_tile,
+  input  logic [4:0]                       wr_row,
+  input  logic [3:0]                       wr_blk,
+  input  logic [BLOCK_BITS-1:0]            wr_data,
+  output logic                             wr_ready,
+
+  // position 1 towards the spine
+  output logic                             out_stream,
+  output logic                             out_swap,
+  output logic                             out_kind,
+  output logic [TILES*BLOCK_BITS-1:0]      out_blocks,
+  output logic                             out_load_valid,
+  output logic                             out_load_kind,
+  output logic [8:0]                       out_load_sel,
+  output logic                             out_write_valid,
+  output logic [2:0]                       out_write_tile,
+  output logic                             out_write_first,
+  output logic                             out_write_close,
+  output logic [4:0]                       out_write_row,
+  output logic [3:0]                       out_write_blk,
+  output logic [BLOCK_BITS-1:0]            out_write_data,
+
+  // distributed resets
+  output logic [TILES-1:0]                 tile_rst,
+  output logic [TILES-1:0]                 tile_rst_wr,
+  output logic                             spine_rst,
+  output logic                             spine_rst_wr,
+  output logic                             reduce_rst,
+  output logic                             east_rst,
+  output logic                             register_rst,
+
+  // core registers
+  output logic [3:0]                       core_status,
+  output logic [3:0]                       errors,
+  output logic [31:0]                      stream_count,
+  output logic [31:0]                      write_count,
+  input  logic [3:0]                       error_clear
+);
+
+  // Reset sequencing
+
+  logic       rst_n_sync;
+  logic       stretch_rst;
+  logic [5:0] stretch_count;
+  logic [WR_RESET_DELAY-1:0] write_delay;
+  logic       rst_stage;
+  logic       rst_wr_stage;
+  logic       rst;
+  logic       rst_wr;
+
+  twa_sync u_rst_sync (
+    .clk (clk),
+    .d   (rst_n),
+    .q   (rst_n_sync)
+  );
+
+  // stretch the synchronized reset
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      stretch_rst <= 1'b1;
+      stretch_count <= 6'(RESET_CYCLES - 1);
+    end
+    else begin
+      stretch_rst <= stretch_count != 6'd0;
+      if (stretch_count != 6'd0) begin
+        stretch_count <= stretch_count - 6'd1;
+      end
+    end
+  end
+
+  // delay the write-path reset
+  always_ff @(posedge clk) begin
+    write_delay <= {write_delay[WR_RESET_DELAY-2:0], stretch_rst};
+  end
+
+  // distribute both resets at equal depth
+  always_ff @(posedge clk) begin
+    rst_stage <= stretch_rst;
+    rst_wr_stage <= write_delay[WR_RESET_DELAY-1];
+  end
+
+  always_ff @(posedge clk) begin
+    rst <= rst_stage;
+    rst_wr <= rst_wr_stage;
+    tile_rst <= {TILES{rst_stage}};
+    tile_rst_wr <= {TILES{rst_wr_stage}};
+    spine_rst <= rst_stage;
+    spine_rst_wr <= rst_wr_stage;
+    reduce_rst <= rst_stage;
+    east_rst <= rst_stage;
+    register_rst <= rst_stage;
+  end
+
+  // Operand input register
+
+  logic                        op_accept;
+  logic                        in_valid;
+  logic                        in_new;
+  logic                        in_stream;
+  logic                        in_swap;
+  logic [1:0]                  in_load;
+  logic [8:0]                  in_sel;
+  logic [TILES*BLOCK_BITS-1:0] in_data;
+  logic                        operand_clock;
+
+  assign op_accept = op_valid & op_ready;
+
+  twa_clock_gate u_gate_operand (
+    .clk         (clk),
+    .enable      (op_accept | rst),
+    .test_enable (scan_en),
+    .gclk        (operand_clock)
+  );
+
+  always_ff @(posedge operand_clock) begin
+    in_data <= op_data;
+    in_stream <= op_stream;
+    in_swap <= op_swap;
+    in_load <= op_load;
+    in_sel <= op_sel;
+  end
+
+  // Write input register
+
+  logic                  wr_accept;
+  logic                  w_valid;
+  logic                  w_new;
+  logic                  w_held;
+  logic [2:0]            w_tile;
+  logic [4:0]            w_row;
+  logic [3:0]            w_blk;
+  logic [BLOCK_BITS-1:0] w_data;
+  logic                  write_clock;
+
+  assign wr_accept = wr_valid & wr_ready;
+
+  twa_clock_gate u_gate_write (
+    .clk         (clk),
+    .enable      (wr_accept | rst_wr),
+    .test_enable (scan_en),
+    .gclk        (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    if (rst_wr) begin
+      w_tile <= 3'd0;
+    end
+    else begin
+      w_tile <= wr_tile;
+    end
+    w_row <= wr_row;
+    w_blk <= wr_blk;
+    w_data <= wr_data;
+  end
+
+  // Burst tracking
+
+  logic [TILES-1:0] burst_open;
+  logic [TILES-1:0] burst_full;
+  logic [3:0]       burst_blk [TILES];
+  logic [4:0]       burst_next [TILES];
+  logic             any_open;
+
+  assign any_open = |burst_open;
+
+  // classify the write in the input register
+  logic w_continue;
+  logic w_break_found;
+  logic w_break;
+  logic w_proceed;
+
+  assign w_continue = burst_open[w_tile] & (burst_blk[w_tile] == w_blk) & (burst_next[w_tile] == w_row);
+  assign w_break_found = !w_continue & !((w_row == 5'd0) & !burst_open[w_tile]);
+  assign w_break = w_new ? w_break_found : w_held;
+
+  // drain counters of the tile write engines
+  logic [4:0]       drain [TILES];
+  logic [TILES-1:0] idle;
+  logic             all_idle;
+
+  always_comb begin
+    for (int t = 0; t < TILES; t++) begin
+      idle[t] = drain[t] == 5'd0;
+    end
+  end
+
+  assign all_idle = &idle;
+
+  // hold an order break until its tile is idle
+  assign w_proceed = w_valid & (!w_break | idle[w_tile]);
+
+  // next burst state
+  logic [TILES-1:0] open_next;
+  logic [TILES-1:0] full_next;
+  logic [3:0]       blk_next [TILES];
+  logic [4:0]       row_next [TILES];
+
+  always_comb begin
+    for (int t = 0; t < TILES; t++) begin
+      open_next[t] = burst_open[t];
+      full_next[t] = burst_full[t];
+      blk_next[t] = burst_blk[t];
+      row_next[t] = burst_next[t];
+      if (w_valid && w_new && (w_tile == 3'(t))) begin
+        open_next[t] = w_row != 5'd31;
+        full_next[t] = w_continue ? burst_full[t] : (w_row == 5'd0);
+        blk_next[t] = w_blk;
+        row_next[t] = w_row + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TILES; t++) begin
+      if (rst) begin
+        burst_open[t] <= 1'b0;
+        burst_full[t] <= 1'b0;
+      end
+      else begin
+        burst_open[t] <= open_next[t];
+        burst_full[t] <= full_next[t];
+      end
+      burst_blk[t] <= blk_next[t];
+      burst_next[t] <= row_next[t];
+    end
+  end
+
+  // write register state
+  always_ff @(posedge clk) begin
+    if (rst_wr) begin
+      w_valid <= 1'b0;
+      w_new <= 1'b0;
+      w_held <= 1'b0;
+    end
+    else if (wr_accept) begin
+      w_valid <= 1'b1;
+      w_new <= 1'b1;
+      w_held <= 1'b0;
+    end
+    else begin
+      w_valid <= w_valid & !w_proceed;
+      w_new <= 1'b0;
+      w_held <= w_valid & w_break & !w_proceed;
+    end
+  end
+
+  // count down from the last row of each tile
+  logic [4:0] drain_next [TILES];
+
+  always_comb begin
+    for (int t = 0; t < TILES; t++) begin
+      if (w_proceed && (w_tile == 3'(t))) begin
+        drain_next[t] = 5'(WR_DRAIN - 1);
+      end
+      else if (drain[t] != 5'd0) begin
+        drain_next[t] = drain[t] - 5'd1;
+      end
+      else begin
+        drain_next[t] = 5'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TILES; t++) begin
+      if (rst_wr) begin
+        drain[t] <= 5'd0;
+      end
+      else begin
+        drain[t] <= drain_next[t];
+      end
+    end
+  end
+
+  // write fields towards the spine
+  assign out_write_valid = w_proceed;
+  assign out_write_tile = w_tile;
+  assign out_write_first = w_new ? !w_continue : 1'b1;
+  assign out_write_close = w_new & w_continue & burst_full[w_tile] & (w_row == 5'd31);
+  assign out_write_row = w_row;
+  assign out_write_blk = w_blk;
+  assign out_write_data = w_data;
+
+  // Loads
+
+  logic       load_pending;
+  logic       pending_kind;
+  logic [8:0] pending_sel;
+  logic [4:0] fill_count;
+  logic [4:0] block_count;
+  logic       loads_idle;
+  logic       in_has_load;
+  logic       in_held;
+  logic       op_proceed;
+  logic       proceed_load;
+  logic       can_start;
+  logic       start_pending;
+  logic       start_input;
+  logic       load_start;
+  logic       start_kind;
+  logic [8:0] start_sel;
+
+  assign loads_idle = (fill_count == 5'd0) & !load_pending;
+  assign in_has_load = in_valid & ((in_load == LOAD_ROWS) | (in_load == LOAD_COLUMNS));
+
+  // hold a swap while a load is outstanding
+  assign in_held = in_valid & in_swap & !loads_idle;
+  assign op_proceed = in_valid & !in_held;
+  assign proceed_load = op_proceed & in_has_load;
+
+  // start rules
+  assign can_start = !any_open & all_idle & !w_valid & (fill_count == 5'd0);
+  assign start_pending = load_pending & can_start;
+  assign start_input = !load_pending & proceed_load & can_start;
+  assign load_start = start_pending | start_input;
+  assign start_kind = load_pending ? pending_kind : (in_load == LOAD_COLUMNS);
+  assign start_sel = load_pending ? pending_sel : in_sel;
+
+  // read steps of the started load
+  logic [11:0] first_column;
+  logic [11:0] last_column;
+  logic        two_chunks;
+  logic [4:0]  steps;
+  logic [4:0]  fill_time;
+
+  always_comb begin
+    first_column = 12'(start_sel) * 12'(LANES);
+    last_column = first_column + 12'(LANES - 1);
+    if (last_column > 12'd511) begin
+      last_column = 12'd511;
+    end
+    two_chunks = (first_column < 12'd512) & (first_column[11:4] != last_column[11:4]);
+    if (!start_kind) begin
+      steps = 5'd2;
+      fill_time = 5'(T_FILL_ROWS);
+    end
+    else if (two_chunks) begin
+      steps = 5'd16;
+      fill_time = 5'(16 + T_FILL_COLS_OFFSET);
+    end
+    else begin
+      steps = 5'd8;
+      fill_time = 5'(8 + T_FILL_COLS_OFFSET);
+    end
+  end
+
+  // next load state
+  logic       pending_next;
+  logic [4:0] fill_next;
+  logic [4:0] block_next;
+
+  always_comb begin
+    pending_next = load_pending & !start_pending;
+    if (proceed_load && !start_input) begin
+      pending_next = 1'b1;
+    end
+    if (load_start) begin
+      fill_next = fill_time - 5'd1;
+      block_next = steps;
+    end
+    else begin
+      fill_next = (fill_count != 5'd0) ? fill_count - 5'd1 : 5'd0;
+      block_next = (block_count != 5'd0) ? block_count - 5'd1 : 5'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      load_pending <= 1'b0;
+      fill_count <= 5'd0;
+      block_count <= 5'd0;
+    end
+    else begin
+      load_pending <= pending_next;
+      fill_count <= fill_next;
+      block_count <= block_next;
+    end
+    if (proceed_load && !start_input) begin
+      pending_kind <= in_load == LOAD_COLUMNS;
+      pending_sel <= in_sel;
+    end
+  end
+
+  // Active and shadow buffers
+
+  logic active_valid;
+  logic active_kind;
+  logic shadow_valid;
+  logic shadow_kind;
+  logic shadow_next;
+
+  always_comb begin
+    shadow_next = shadow_valid;
+    if (op_proceed && in_swap) begin
+      shadow_next = 1'b0;
+    end
+    if (load_start) begin
+      shadow_next = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active_valid <= 1'b0;
+      active_kind <= 1'b0;
+      shadow_valid <= 1'b0;
+      shadow_kind <= 1'b0;
+    end
+    else begin
+      if (op_proceed && in_swap) begin
+        active_valid <= shadow_valid;
+        active_kind <= shadow_kind;
+      end
+      shadow_valid <= shadow_next;
+      if (load_start) begin
+        shadow_kind <= start_kind;
+      end
+    end
+  end
+
+  // the kind after this transfer's swap selects the routing
+  logic route_columns;
+
+  assign route_columns = in_swap ? (shadow_valid & shadow_kind) : (active_valid & active_kind);
+
+  // Operand register state
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid <= 1'b0;
+      in_new <= 1'b0;
+    end
+    else begin
+      in_valid <= op_accept | in_held;
+      in_new <= op_accept;
+    end
+  end
+
+  // operand fields towards the spine
+  assign out_stream = op_proceed & in_stream;
+  assign out_swap = op_proceed & in_swap;
+  assign out_kind = route_columns;
+  assign out_blocks[BLOCK_BITS-1:0] = in_data[BLOCK_BITS-1:0];
+
+  for (genvar t = 1; t < TILES; t++) begin : g_route
+    assign out_blocks[t*BLOCK_BITS +: BLOCK_BITS] = route_columns ? in_data[t*BLOCK_BITS +: BLOCK_BITS]
+                                                                  : in_data[BLOCK_BITS-1:0];
+  end
+
+  assign out_load_valid = load_start;
+  assign out_load_kind = start_kind;
+  assign out_load_sel = start_sel;
+
+  // Ready and loaded outputs
+  // Only these three registers decode the pins, and only shallowly, to keep the input paths short.
+
+  logic op_is_load;
+  logic loads_free;
+  logic ready_next;
+  logic loaded_state;
+  logic loaded_next;
+
+  assign op_is_load = op_load[0] ^ op_load[1];
+  assign loads_free = (fill_next == 5'd0) & !pending_next;
+
+  assign ready_next = !rst_stage & !(in_held & !loads_free) & !(op_valid & op_ready & op_swap & !loads_free);
+
+  assign loaded_state = !rst_stage & shadow_next & (fill_next <= 5'd1) & !pending_next & !in_held;
+  assign loaded_next = loaded_state & !(op_valid & op_ready & (op_swap | op_is_load));
+
+  // open bursts of the other tiles
+  logic [TILES-1:0] others_open;
+  logic             held_next;
+  logic             waiting_state;
+  logic             write_base;
+  logic             idle_ok;
+  logic             idle_ok_load;
+  logic             write_accept;
+  logic             load_accept;
+  logic             write_next;
+
+  always_comb begin
+    for (int t = 0; t < TILES; t++) begin
+      others_open[t] = |(open_next & ~(TILES'(1) << t));
+    end
+  end
+
+  assign held_next = w_valid & w_break & !w_proceed;
+  assign waiting_state = pending_next | (in_held & in_has_load);
+  assign write_base = !rst_stage & !rst_wr_stage & !(held_next & (drain_next[w_tile] != 5'd0))
+                    & (block_next == 5'd0);
+
+  // A write keeps the port open when it continues the burst of the last write or starts a
+  // fresh burst at row 0, unless a waiting load then finds no burst open. A continuation
+  // of another tile's burst closes the port for one cycle, because a full check against
+  // every tile is too deep behind the port's input delay.
+  logic       last_open;
+  logic [3:0] last_blk;
+  logic [4:0] last_row;
+  logic       last_closes;
+  logic       continues_last;
+  logic       fresh_start;
+  logic       accept_ok;
+  logic       accept_ok_load;
+
+  assign last_open = open_next[w_tile];
+  assign last_blk = blk_next[w_tile];
+  assign last_row = row_next[w_tile];
+  assign last_closes = (last_row == 5'd31) & !others_open[w_tile];
+  assign continues_last = last_open & (wr_tile == w_tile) & (wr_blk == last_blk) & (wr_row == last_row);
+
+  logic [TILES-1:0] tile_select;
+
+  always_comb begin
+    for (int t = 0; t < TILES; t++) begin
+      tile_select[t] = wr_tile == 3'(t);
+    end
+  end
+
+  assign fresh_start = (|(tile_select & ~open_next)) & (wr_row == 5'd0);
+
+  assign accept_ok = (continues_last & !(waiting_state & last_closes)) | fresh_start;
+  assign accept_ok_load = (continues_last & !last_closes) | fresh_start;
+
+  assign idle_ok = !(waiting_state & !(|open_next));
+  assign idle_ok_load = |open_next;
+
+  // accepts at the pins
+  assign write_accept = wr_valid & wr_ready;
+  assign load_accept = op_valid & op_ready & op_is_load;
+
+  // the write accept selects last
+  logic write_idle;
+  logic write_taken;
+
+  assign write_idle = write_base & (load_accept ? idle_ok_load : idle_ok);
+  assign write_taken = write_base & (load_accept ? accept_ok_load : accept_ok);
+  assign write_next = write_accept ? write_taken : write_idle;
+
+  logic loaded_before;
+
+  always_ff @(posedge clk) begin
+    op_ready <= ready_next;
+    op_loaded <= loaded_next;
+    wr_ready <= write_next;
+    loaded_before <= op_loaded;
+  end
+
+  // Errors, counters and status
+
+  logic [3:0] error_set;
+
+  assign error_set[ERR_EARLY_SWAP] = in_new & in_held;
+  assign error_set[ERR_UNLOADED_SWAP] = in_new & in_swap & loads_idle & !loaded_before;
+  assign error_set[ERR_LOAD_CODE] = in_new & (in_load == 2'd3);
+  assign error_set[ERR_ORDER] = w_valid & w_new & w_break_found;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      errors <= 4'd0;
+    end
+    else begin
+      errors <= (errors & ~error_clear) | error_set;
+    end
+  end
+
+  twa_counter u_stream_count (
+    .clk       (clk),
+    .rst       (rst),
+    .increment (in_new & in_stream),
+    .count     (stream_count)
+  );
+
+  twa_counter u_write_count (
+    .clk       (clk),
+    .rst       (rst),
+    .increment (w_valid & w_new),
+    .count     (write_count)
+  );
+
+  assign core_status[0] = op_loaded;
+  assign core_status[1] = !loads_idle | in_has_load;
+  assign core_status[2] = any_open;
+  assign core_status[3] = in_held;
+
+endmodule
