@@ -10,7 +10,7 @@ TOP := $(BUILD)/twa_top
 
 RTL := rtl/twa_pkg.sv $(filter-out rtl/twa_pkg.sv,$(sort $(wildcard rtl/twa_*.sv)))
 TOP_UNITS := $(addprefix rtl/,twa_top.sv twa_west.sv twa_spine.sv twa_reduce.sv twa_fadd.sv \
-  twa_east.sv twa_apb.sv twa_cdc.sv)
+  twa_east.sv twa_apb.sv twa_cdc.sv twa_counter.sv)
 TILE_RTL ?= $(filter-out $(TOP_UNITS),$(RTL))
 TOP_RTL ?= $(RTL)
 TILE_SDC ?= constraints/twa_tile.func.sdc
@@ -152,3 +152,18 @@ ci: check-tools
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) regress
+
+# Tile size at each lane count, for the choice of LANES
+LANE_COUNTS := 1 2 3
+
+.PHONY: size-lanes
+size-lanes: $(foreach lanes,$(LANE_COUNTS),$(BUILD)/lanes/$(lanes)/synth.v)
+	@for lanes in $(LANE_COUNTS); do \
+	  printf 'LANES=%s ' $$lanes; grep -E '^cells ' $(BUILD)/lanes/$$lanes/reports/synth_results.txt; done
+
+$(BUILD)/lanes/%/synth.v: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl $(TECH_DIR)/tech.tcl
+	@mkdir -p $(@D)
+	printf '`define TWA_LANES %s\n' $* > $(@D)/lanes.svh
+	printf '%s\n' $(abspath $(@D)/lanes.svh $(TILE_RTL)) > $(@D)/files.f
+	$(call synthesize,twa_tile,$(@D)/files.f,$(TILE_SDC),$(@D)) > $(@D)/synth.log 2>&1 \
+	  || (tail -40 $(@D)/synth.log; exit 1)

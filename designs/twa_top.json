@@ -65,7 +65,9 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=special +seed=1",
+      "+test=groups +seed=1",
       "+test=bursts +seed=1",
       "+test=holds +seed=1",
       "+test=core_reset +seed=1",

@@ -27,7 +27,7 @@ run that covers it. Runs marked later are made on the routed netlists.
      - A registered ``op_loaded`` output. The master loads one batch ahead and swaps only while
        ``op_loaded`` is 1. An early swap is held with ``op_ready`` low, its results leave late by
        the hold, and ``ERR_EARLY_SWAP`` is set.
-     - ``workload`` (no hold, latency printed), ``early_swap``
+     - ``workload`` (no hold, latency printed), ``holds``
    * - R2
      - Loads took bus transfers of their own, so a batch of 32 transfers cost 33 cycles
        (0.97 dot products a lane a cycle, 0.89 with batches of 8) against one a cycle.
@@ -42,7 +42,7 @@ run that covers it. Runs marked later are made on the routed netlists.
        because a scale word holds four rows and has no write mask.
      - medium
      - No load starts while a burst is open in any tile, and ``op_loaded`` stays low meanwhile.
-     - ``load_mid_burst`` (load between rows 15 and 16, checked after the burst)
+     - ``holds`` (load between rows 15 and 16, checked after the burst)
    * - R4
      - A burst cut by ``rst_n`` or by an order break left column scales that disagreed with the
        stored weights. The forward product then used 448 and the transposed product 1.75 until the
@@ -105,7 +105,7 @@ run that covers it. Runs marked later are made on the routed netlists.
      - high
      - An unloaded swap is accepted without a hold, ``ERR_UNLOADED_SWAP`` is set, and every lane
        gives NaN until a completed load is swapped in.
-     - ``early_swap`` (unloaded swap after ``rst_n``)
+     - ``holds`` (unloaded swaps after ``rst_n`` and stale buffers swapped back in)
    * - C2
      - A core reset between the SRAM writes of one row cleared the write engine with one weight
        chunk written and the other, or the row's scale word, not yet written. The row was left with
@@ -113,7 +113,7 @@ run that covers it. Runs marked later are made on the routed netlists.
      - medium
      - A reset never drops an accepted write. The write port closes as the core reset starts, and
        the write path drains before the late write-path reset clears it.
-     - Core reset runs (``rst_n`` right after row 0 and at row 10, every accepted write checked)
+     - ``core_reset`` (``rst_n`` right after row 0 and at row 10, every accepted write checked)
    * - C3
      - The port budgets had no clock reference. Counted from a block's clock pin instead of its
        port registers, they differ by the insertion delay (about 250 ps at SS), so a block and its

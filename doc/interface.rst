@@ -661,3 +661,8 @@ n + 10. The top guarantees these rules at the tile ports:
 * A swap arrives T_FILL or more edges after the load that it makes active.
 * A load arrives only when the tile's write engine is idle.
 * A write never arrives less than N + 2 edges after a load.
+
+The tile registers ``rst`` and ``rst_wr`` like its other inputs, so each takes effect one cycle
+after it reaches the pin. A stream transfer or a write that arrives in the first cycle after the
+corresponding reset falls at the pin is ignored. The top never sends one then, because its reset
+distribution and its ready outputs keep one idle cycle after each reset.

@@ -602,15 +602,20 @@ The top bench's runs cover these cases:
   prints ``FIGURE dots_per_lane_cycle``, ``FIGURE latency_forward_cycles`` and
   ``FIGURE latency_transposed_cycles``, measured at the ports, for the throughput and latency goals
   of the sign-off limits.
-* Random forward and transposed products, and special values and scale limits.
-* Write bursts with order breaks after rows 0 and 8, partial bursts, NaN marks and ``ERR_ORDER``.
-* ``load_mid_burst`` asks for a load between rows 15 and 16 of a burst and checks the result
-  after the burst.
-* ``early_swap`` checks the hold, the late results and ``ERR_EARLY_SWAP``, and an unloaded swap
-  with ``ERR_UNLOADED_SWAP`` and NaN results.
-* Each reset alone in mid-traffic and in mid-burst, with a transfer or access in the first cycle
-  after it ends.
-* The APB registers and the crossing.
+* ``random`` (two seeds) gives random forward and transposed products, ``special`` special values
+  and scale limits, and ``groups`` row and column loads over every group.
+* ``bursts`` covers order breaks after rows 0 and 8, a new row 0 right after row 8, partial bursts,
+  interleaved bursts of two tiles, NaN marks and ``ERR_ORDER``.
+* ``holds`` covers unloaded swaps after reset and stale buffers swapped back in (NaN results,
+  ``ERR_UNLOADED_SWAP``), an early swap behind a column load (the hold, the late results and
+  ``ERR_EARLY_SWAP``), a load asked for between rows 15 and 16 of a burst (checked after the
+  burst), and a load that replaces a waiting one.
+* ``core_reset`` applies ``rst_n`` alone in mid-traffic with a load outstanding, right after row 0
+  of a burst, at row 10, and with a closing row and a held order break in flight, each with a
+  transfer in the first cycle that ``op_ready`` or ``wr_ready`` is high after it. ``apb_reset``
+  applies ``presetn`` alone in mid-traffic and in the middle of APB accesses.
+* ``apb`` covers every register, the write-one-to-clear bits, the error responses and the
+  crossing.
 
 A short regression of the project's own builds and runs both benches at LANES = 1 and 3, including
 column loads at ``op_sel`` 5 and 10, and fails when a run fails. A four-state simulation checks that
@@ -625,20 +630,25 @@ Choice of LANES
 ===============
 
 ``LANES`` is planned at 2 and may be 1 to 3. It is set from the first synthesis of the tile with
-the approved cell list, to come nearest to the cell budgets in `Sizes and margins`_. The integrator
-fills in the table from that synthesis.
+the approved cell list, to come nearest to 36,000 cells a tile. ``make size-lanes`` synthesizes the
+tile at each lane count. The figures below are from that run, recorded in the run table.
 
-.. list-table:: LANES from the first synthesis (TBD)
+.. list-table:: Tile cells at the first synthesis
    :header-rows: 1
-   :widths: 70 30
+   :widths: 40 30 30
 
-   * - Figure
-     - Measured
-   * - Cells in one tile at LANES = 2
-     - TBD
-   * - Cells in one lane
-     - TBD
-   * - Cells in the top without tiles
-     - TBD
-   * - ``LANES`` chosen
-     - TBD
+   * - ``LANES``
+     - Tile cells
+     - From 36,000
+   * - 1
+     - 21,214
+     - -41%
+   * - 2
+     - 35,738
+     - -1%
+   * - 3
+     - 51,973
+     - +44%
+
+``LANES`` is 2. A lane is about 12,860 cells, and the rest of the tile (write engine, load
+sequencer, gather, requantizers and fill registers, input and output registers) about 10,000.

@@ -692,11 +692,11 @@ package twa_model_pkg;
 
     // one lane of one tile
     function fp32_t lane_result(twa_stream item, int tile, int lane, block_t operand);
-      if (item.source != null && item.source.empty[tile][lane]) begin
-        return 32'h0;
-      end
       if (!item.valid) begin
         return FP32_NAN;
+      end
+      if (item.source != null && item.source.empty[tile][lane]) begin
+        return 32'h0;
       end
       return lane_dot(item.source.data[tile][lane], operand, item.source.kind);
     endfunction
@@ -708,25 +708,6 @@ package twa_model_pkg;
         value[32*l +: 32] = lane_result(item, tile, l, item.operands[263:0]);
       end
       return value;
-    endfunction
-
-    // An invalid buffer that still carries null lanes or the columns kind of an
-    // earlier load has no single expected value.
-    function bit ambiguous(twa_stream item);
-      if (item.valid || item.source == null) begin
-        return 0;
-      end
-      if (item.source.kind) begin
-        return 1;
-      end
-      for (int t = 0; t < TILES; t++) begin
-        for (int l = 0; l < LANES; l++) begin
-          if (item.source.empty[t][l]) begin
-            return 1;
-          end
-        end
-      end
-      return 0;
     endfunction
 
     // top output

@@ -1,0 +1,1206 @@
+// Testbench of twa_top
+
+`timescale 1ns/1ps
+
+module twa_top_tb;
+
+  import twa_pkg::*;
+  import twa_model_pkg::*;
+  import twa_bench_pkg::*;
+
+  // clocks and resets
+  real period_ns;
+  logic clk;
+  logic pclk;
+  logic rst_n;
+  logic presetn;
+
+  // operand bus
+  logic op_valid;
+  logic op_stream;
+  logic op_swap;
+  logic [1:0] op_load;
+  logic [8:0] op_sel;
+  operand_t op_data;
+  wire op_ready;
+  wire op_loaded;
+
+  // write port
+  logic wr_valid;
+  logic [2:0] wr_tile;
+  logic [4:0] wr_row;
+  logic [3:0] wr_blk;
+  block_t wr_data;
+  wire wr_ready;
+
+  // results
+  wire res_valid;
+  wire res_kind;
+  wire [RESULT_BITS-1:0] res_data;
+
+  // APB
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+
+  // scan
+  logic scan_en;
+  logic [71:0] scan_in;
+  wire [71:0] scan_out;
+
+  twa_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .op_valid(op_valid),
+    .op_stream(op_stream),
+    .op_swap(op_swap),
+    .op_load(op_load),
+    .op_sel(op_sel),
+    .op_data(op_data),
+    .op_ready(op_ready),
+    .op_loaded(op_loaded),
+    .wr_valid(wr_valid),
+    .wr_tile(wr_tile),
+    .wr_row(wr_row),
+    .wr_blk(wr_blk),
+    .wr_data(wr_data),
+    .wr_ready(wr_ready),
+    .res_valid(res_valid),
+    .res_kind(res_kind),
+    .res_data(res_data),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // bench state
+  twa_model model;
+  twa_random rng;
+  twa_stream owed [$];
+  string test_name;
+  int seed;
+  int failures;
+  longint edge_count;
+  longint max_cycles;
+  bit checking;
+
+  bit trace;
+  logic [2:0] traced_flags;
+
+  // reset and hold tracking
+  bit reset_seen;
+  bit reset_applied;
+  bit hold_active;
+  int hold_cycles;
+  twa_stream held_item;
+  bit expect_unloaded;
+
+  // figures
+  longint first_stream_edge;
+  longint last_stream_edge;
+  longint streams_accepted;
+  int latency_forward;
+  int latency_transposed;
+  int results_checked;
+
+  // initial values
+  initial begin
+    clk = 0;
+    pclk = 0;
+    rst_n = 0;
+    presetn = 0;
+    op_valid = 0;
+    op_stream = 0;
+    op_swap = 0;
+    op_load = 0;
+    op_sel = 0;
+    op_data = '0;
+    wr_valid = 0;
+    wr_tile = 0;
+    wr_row = 0;
+    wr_blk = 0;
+    wr_data = '0;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = 0;
+    apb_pwdata = 0;
+    scan_en = 0;
+    scan_in = '0;
+    edge_count = 0;
+    failures = 0;
+    checking = 0;
+    reset_seen = 0;
+    reset_applied = 0;
+    hold_active = 0;
+    hold_cycles = 0;
+    held_item = null;
+    expect_unloaded = 0;
+    first_stream_edge = -1;
+    last_stream_edge = -1;
+    streams_accepted = 0;
+    latency_forward = -1;
+    latency_transposed = -1;
+    results_checked = 0;
+  end
+
+  // clocks
+  initial begin
+    period_ns = 0.741;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    #(period_ns);
+    forever begin
+      clk = 1;
+      #(period_ns / 2.0);
+      clk = 0;
+      #(period_ns / 2.0);
+    end
+  end
+
+  initial begin
+    #3.0;
+    forever begin
+      pclk = 1;
+      #5.0;
+      pclk = 0;
+      #5.0;
+    end
+  end
+
+  always @(posedge clk) begin
+    edge_count <= edge_count + 1;
+  end
+
+  // watchdog
+  initial begin
+    max_cycles = 400000;
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    #1;
+    #(period_ns * max_cycles);
+    fail($sformatf("watchdog after %0d cycles", max_cycles));
+    finish_run();
+  end
+
+  // failure report
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= 40) begin
+      $display("BENCH FAIL at edge %0d: %s", edge_count, message);
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (failures == 0) begin
+      $display("results checked %0d", results_checked);
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL %s: %0d failures", test_name, failures);
+      $error("bench failed");
+    end
+    $finish;
+  endtask
+
+  // Sample a quarter cycle before the rising edge, where every output and
+  // every bench input is stable.
+  initial begin
+    forever begin
+      @(negedge clk);
+      #(period_ns / 4.0);
+      sample();
+    end
+  end
+
+  task automatic sample();
+    longint next_edge;
+    next_edge = edge_count + 1;
+
+    // core reset in progress
+    if (rst_n !== 1'b1 && !reset_seen && checking) begin
+      reset_seen = 1;
+      hold_active = 0;
+      foreach (owed[i]) begin
+        owed[i].lossy = 1;
+      end
+    end
+    if (reset_seen && !reset_applied && op_ready === 1'b0 && wr_ready === 1'b0) begin
+      model.core_reset();
+      reset_applied = 1;
+    end
+    if (reset_applied && rst_n === 1'b1 && op_ready === 1'b1) begin
+      reset_seen = 0;
+      reset_applied = 0;
+      while (owed.size() > 0 && owed[0].lossy) begin
+        void'(owed.pop_front());
+      end
+    end
+    if (!checking) begin
+      return;
+    end
+
+    // control outputs
+    if ($isunknown({op_ready, op_loaded, wr_ready, res_valid})) begin
+      fail($sformatf("unknown control output ready %b loaded %b wr_ready %b res_valid %b",
+                     op_ready, op_loaded, wr_ready, res_valid));
+    end
+
+    // early-swap hold
+    if (hold_active) begin
+      if (op_ready === 1'b0) begin
+        hold_cycles++;
+      end
+      else begin
+        hold_active = 0;
+        if (held_item != null) begin
+          held_item.extra = hold_cycles;
+        end
+        $display("hold of %0d cycles", hold_cycles);
+      end
+    end
+    if (op_ready === 1'b0 && !hold_active && !reset_seen) begin
+      fail("op_ready low with no early swap held and no reset");
+    end
+
+    // op_loaded
+    if (expect_unloaded && op_loaded !== 1'b0) begin
+      fail("op_loaded high in the cycle after a swap or load");
+    end
+    expect_unloaded = 0;
+    if (op_loaded === 1'b1 && !model.loaded && !reset_seen) begin
+      fail("op_loaded high with no load since the last swap");
+    end
+
+    // results
+    if (res_valid === 1'b1) begin
+      check_result(next_edge);
+    end
+    if (owed.size() > 0 && !owed[0].lossy && !(owed[0] == held_item && hold_active)) begin
+      if (next_edge > owed[0].accept_edge + LAT + owed[0].extra) begin
+        fail($sformatf("result of transfer %0d (accepted at edge %0d) missing", owed[0].number,
+                       owed[0].accept_edge));
+        void'(owed.pop_front());
+      end
+    end
+
+    if (trace) begin
+      if (op_valid === 1'b1 && op_ready === 1'b1) begin
+        $display("edge %0d: op stream %b swap %b load %0d sel %0d (loaded %b)", next_edge, op_stream, op_swap,
+                 op_load, op_sel, op_loaded);
+      end
+      if (wr_valid === 1'b1 && wr_ready === 1'b1) begin
+        $display("edge %0d: write tile %0d row %0d blk %0d", next_edge, wr_tile, wr_row, wr_blk);
+      end
+      if ({op_ready, op_loaded, wr_ready} !== traced_flags) begin
+        $display("edge %0d: op_ready %b op_loaded %b wr_ready %b", next_edge, op_ready, op_loaded, wr_ready);
+        traced_flags = {op_ready, op_loaded, wr_ready};
+      end
+    end
+
+    // acceptances, the write first
+    if (wr_valid === 1'b1 && wr_ready === 1'b1) begin
+      void'(model.write(int'(wr_tile), int'(wr_row), int'(wr_blk), wr_data));
+    end
+    if (op_valid === 1'b1 && op_ready === 1'b1) begin
+      accept_op(next_edge);
+    end
+  endtask
+
+  task automatic accept_op(longint accept_edge);
+    bit early;
+    twa_stream item;
+    early = 0;
+    if (op_swap) begin
+      if (op_loaded === 1'b1) begin
+        early = 0;
+      end
+      else if (model.loaded) begin
+        early = 1;
+        model.errors[ERR_EARLY_SWAP] = 1;
+      end
+      else begin
+        model.errors[ERR_UNLOADED_SWAP] = 1;
+      end
+      model.swap();
+      expect_unloaded = 1;
+    end
+    if (early) begin
+      hold_active = 1;
+      hold_cycles = 0;
+      held_item = null;
+    end
+    if (op_stream) begin
+      item = model.stream(op_data);
+      item.accept_edge = accept_edge;
+      item.extra = 0;
+      item.held = early;
+      item.lossy = reset_seen;
+      item.number = int'(streams_accepted);
+      if (early) begin
+        held_item = item;
+      end
+      owed.push_back(item);
+      if (first_stream_edge < 0) begin
+        first_stream_edge = accept_edge;
+      end
+      last_stream_edge = accept_edge;
+      streams_accepted++;
+    end
+    if (op_load == LOAD_ROWS || op_load == LOAD_COLUMNS) begin
+      last_load_edge = accept_edge;
+    end
+    if (op_load != LOAD_NONE) begin
+      twa_load load;
+      load = model.load(op_load, op_sel);
+      if (load != null) begin
+        expect_unloaded = 1;
+      end
+    end
+  endtask
+
+  task automatic check_result(longint result_edge);
+    twa_stream item;
+    bit kind;
+    result_t value;
+    int latency;
+    if (owed.size() == 0) begin
+      fail($sformatf("result with none owed (kind %b)", res_kind));
+      return;
+    end
+    item = owed.pop_front();
+    if (item.source != null && item.source.unknown) begin
+      fail($sformatf("transfer %0d uses memory the bench never wrote", item.number));
+    end
+    model.top_result(item, kind, value);
+    latency = int'(result_edge - item.accept_edge);
+    results_checked++;
+    if (latency != LAT + item.extra) begin
+      fail($sformatf("transfer %0d latency %0d, expected %0d", item.number, latency, LAT + item.extra));
+    end
+    if (res_kind !== kind) begin
+      fail($sformatf("transfer %0d res_kind %b, expected %b", item.number, res_kind, kind));
+    end
+    if (res_data !== value) begin
+      string text;
+      text = $sformatf("transfer %0d %s sel %0d res_data mismatch:", item.number,
+                       kind ? "transposed" : "forward",
+                       item.source == null ? -1 : int'(item.source.select));
+      for (int slot = 0; slot < TILES * LANES; slot++) begin
+        if (res_data[32*slot +: 32] !== value[32*slot +: 32]) begin
+          text = {text, $sformatf(" slot(%0d,%0d) got %h exp %h", slot / LANES, slot % LANES,
+                                  res_data[32*slot +: 32], value[32*slot +: 32])};
+        end
+      end
+      fail(text);
+    end
+    if (!kind && latency_forward < 0 && item.valid) begin
+      latency_forward = latency;
+    end
+    if (kind && latency_transposed < 0) begin
+      latency_transposed = latency;
+    end
+  endtask
+
+  // operand bus transfer, returns after acceptance
+  task automatic op_send(bit stream, bit swap, logic [1:0] load, logic [8:0] sel, operand_t data);
+    int waited;
+    op_valid = 1;
+    op_stream = stream;
+    op_swap = swap;
+    op_load = load;
+    op_sel = sel;
+    op_data = data;
+    waited = 0;
+    while (op_ready !== 1'b1) begin
+      @(negedge clk);
+      waited++;
+      if (waited == 20000) begin
+        fail("op_ready never rose");
+        finish_run();
+      end
+    end
+    @(negedge clk);
+    op_valid = 0;
+    op_stream = 0;
+    op_swap = 0;
+    op_load = LOAD_NONE;
+  endtask
+
+  task automatic wr_send(int tile, int row, int blk, block_t data);
+    int waited;
+    wr_valid = 1;
+    wr_tile = 3'(tile);
+    wr_row = 5'(row);
+    wr_blk = 4'(blk);
+    wr_data = data;
+    waited = 0;
+    while (wr_ready !== 1'b1) begin
+      @(negedge clk);
+      waited++;
+      if (waited == 20000) begin
+        fail("wr_ready never rose");
+        finish_run();
+      end
+    end
+    @(negedge clk);
+    wr_valid = 0;
+  endtask
+
+  task automatic idle(int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic wait_loaded();
+    int waited;
+    waited = 0;
+    while (op_loaded !== 1'b1) begin
+      @(negedge clk);
+      waited++;
+      if (waited == 5000) begin
+        fail("op_loaded never rose");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic drain();
+    int waited;
+    waited = 0;
+    while (owed.size() > 0 && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (owed.size() > 0) begin
+      fail($sformatf("%0d results never came", owed.size()));
+      owed.delete();
+    end
+  endtask
+
+  // APB access, starting at the next falling edge of pclk or at once with apb_now
+  bit apb_now = 0;
+
+  task automatic apb_access(bit write, logic [11:0] addr, logic [31:0] wdata, output logic [31:0] rdata,
+                            output logic slverr);
+    int waited;
+    if (apb_now) begin
+      apb_now = 0;
+    end
+    else begin
+      @(negedge pclk);
+    end
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = wdata;
+    @(negedge pclk);
+    apb_penable = 1;
+    waited = 0;
+    forever begin
+      #2.5;
+      if (apb_pready === 1'b1) begin
+        break;
+      end
+      @(negedge pclk);
+      waited++;
+      if (waited == 1000) begin
+        fail($sformatf("APB access to %h never completed", addr));
+        finish_run();
+      end
+    end
+    rdata = apb_prdata;
+    slverr = apb_pslverr;
+    @(negedge pclk);
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+
+    // return on the core clock's falling edge, where the other drivers act
+    @(negedge clk);
+  endtask
+
+  task automatic apb_read_check(logic [11:0] addr, logic [31:0] expected, logic expected_error);
+    logic [31:0] rdata;
+    logic slverr;
+    apb_access(0, addr, 32'h0, rdata, slverr);
+    if (slverr !== expected_error || rdata !== expected) begin
+      fail($sformatf("APB read %h gave %h error %b, expected %h error %b", addr, rdata, slverr,
+                     expected, expected_error));
+    end
+  endtask
+
+  task automatic apb_write_check(logic [11:0] addr, logic [31:0] data, logic expected_error);
+    logic [31:0] rdata;
+    logic slverr;
+    apb_access(1, addr, data, rdata, slverr);
+    if (slverr !== expected_error) begin
+      fail($sformatf("APB write %h error %b, expected %b", addr, slverr, expected_error));
+    end
+  endtask
+
+  // weight content by block
+  bit special_content;
+
+  function automatic block_t row_content(int tile, int blk, int row);
+    return special_content ? rng.special_row(blk, row) : rng.weight_block(118, 136);
+  endfunction
+
+  task automatic write_burst(int tile, int blk, int first_row, int last_row);
+    for (int row = first_row; row <= last_row; row++) begin
+      wr_send(tile, row, blk, row_content(tile, blk, row));
+    end
+  endtask
+
+  task automatic write_blocks(int first_blk, int last_blk);
+    for (int blk = first_blk; blk <= last_blk; blk++) begin
+      for (int tile = 0; tile < TILES; tile++) begin
+        write_burst(tile, blk, 0, 31);
+      end
+    end
+  endtask
+
+  // streams with random or special operands
+  task automatic stream_batch(int count, bit transposed, int variant);
+    for (int n = 0; n < count; n++) begin
+      op_send(1, 0, LOAD_NONE, 0, operands(transposed, variant));
+    end
+  endtask
+
+  function automatic operand_t operands(bit transposed, int variant);
+    operand_t value;
+    for (int t = 0; t < TILES; t++) begin
+      value[264*t +: 264] = rng.special_block(transposed, variant);
+    end
+    // Tiles 4..7 take the negated operands of tiles 0..3 for exact cancellation.
+    if (variant == 14) begin
+      for (int t = 4; t < TILES; t++) begin
+        value[264*t +: 264] = value[264*(t-4) +: 264];
+        for (int k = 0; k < 32; k++) begin
+          value[264*t + 8*k + 7] = ~value[264*t + 8*k + 7];
+        end
+      end
+    end
+    return value;
+  endfunction
+
+  task automatic load_and_swap(logic [1:0] code, logic [8:0] sel);
+    op_send(0, 0, code, sel, '0);
+    wait_loaded();
+    op_send(0, 1, LOAD_NONE, 0, '0);
+  endtask
+
+  function automatic int row_groups();
+    return (32 + LANES - 1) / LANES;
+  endfunction
+
+  function automatic int column_groups();
+    return (512 + LANES - 1) / LANES;
+  endfunction
+
+  // power-up
+  task automatic power_up();
+    idle(4);
+    presetn = 1;
+    idle(4);
+    rst_n = 1;
+    while (op_ready !== 1'b1 || wr_ready !== 1'b1) begin
+      @(negedge clk);
+      if (edge_count > 2000) begin
+        fail("ready never rose after reset");
+        finish_run();
+      end
+    end
+    checking = 1;
+  endtask
+
+  // assert rst_n until both ready outputs have fallen, then for some cycles more
+  task automatic core_reset_acting(int cycles);
+    rst_n = 0;
+    while (op_ready !== 1'b0 || wr_ready !== 1'b0) begin
+      @(negedge clk);
+    end
+    idle(cycles);
+    rst_n = 1;
+  endtask
+
+  task automatic core_reset(int cycles);
+    rst_n = 0;
+    idle(cycles);
+    rst_n = 1;
+  endtask
+
+  // tests
+  task automatic test_workload();
+    int row_batches;
+    int column_batches;
+    int batches;
+    logic [1:0] code [$];
+    logic [8:0] sel [$];
+    real rate;
+
+    // every stationary sub-tile of both products
+    row_batches = row_groups() * 16;
+    column_batches = column_groups();
+    void'($value$plusargs("row_batches=%d", row_batches));
+    void'($value$plusargs("column_batches=%d", column_batches));
+    for (int b = 0; b < row_batches; b++) begin
+      code.push_back(LOAD_ROWS);
+      sel.push_back({5'(b % row_groups()), 4'((b / row_groups()) % 16)});
+    end
+    for (int b = 0; b < column_batches; b++) begin
+      code.push_back(LOAD_COLUMNS);
+      sel.push_back(9'(b % column_groups()));
+    end
+    batches = code.size();
+
+    $display("writing the matrix");
+    write_blocks(0, 15);
+    $display("streaming %0d batches", batches);
+    op_send(0, 0, code[0], sel[0], '0);
+    wait_loaded();
+    first_stream_edge = -1;
+    streams_accepted = 0;
+    for (int b = 0; b < batches; b++) begin
+      bit transposed;
+      transposed = (code[b] == LOAD_COLUMNS);
+      for (int n = 0; n < 32; n++) begin
+        bit last;
+        last = (b + 1 == batches);
+        op_send(1, n == 0, (n == 0 && !last) ? code[b + 1] : LOAD_NONE, (n == 0 && !last) ? sel[b + 1] : 9'd0,
+                rng.operands(transposed, 120, 134));
+      end
+    end
+    drain();
+    rate = real'(streams_accepted) / real'(last_stream_edge - first_stream_edge + 1);
+    $display("FIGURE dots_per_lane_cycle %0.4f", rate);
+    $display("FIGURE latency_forward_cycles %0d", latency_forward);
+    $display("FIGURE latency_transposed_cycles %0d", latency_transposed);
+    if (latency_forward != LAT || latency_transposed != LAT) begin
+      fail("latency figures differ from 22");
+    end
+  endtask
+
+  task automatic test_random();
+    int transfers;
+    int since_load;
+    transfers = 6000;
+    void'($value$plusargs("transfers=%d", transfers));
+    $display("writing the matrix");
+    write_blocks(0, 15);
+    load_and_swap(LOAD_ROWS, 9'h000);
+    since_load = -1;
+    random_done = 0;
+    fork
+      random_writes();
+    join_none
+    for (int n = 0; n < transfers; n++) begin
+      bit stream;
+      bit swap;
+      logic [1:0] code;
+      logic [8:0] sel;
+      bit transposed;
+      stream = rng.chance(85);
+      swap = 0;
+      code = LOAD_NONE;
+      sel = 0;
+      if (op_loaded === 1'b1 && rng.chance(10)) begin
+        swap = 1;
+      end
+      if (!swap && since_load == 0 && rng.chance(15)) begin
+        // early swap right behind a load
+        swap = 1;
+      end
+      if (rng.chance(5) && !(swap && !(op_loaded === 1'b1))) begin
+        code = rng.chance(50) ? LOAD_ROWS : LOAD_COLUMNS;
+        sel = (code == LOAD_ROWS) ? {5'(rng.range(0, row_groups() - 1)), 4'(rng.range(0, 15))}
+                                  : 9'(rng.range(0, column_groups() - 1));
+      end
+      if (swap && !(op_loaded === 1'b1) && !model.loaded) begin
+        swap = 0;
+      end
+      if (code == LOAD_NONE && rng.chance(1)) begin
+        code = 2'd3;
+      end
+      transposed = active_kind(swap);
+      op_send(stream, swap, code, sel, operands(transposed, rng.chance(80) ? 0 : rng.range(0, 13)));
+      since_load = (code != LOAD_NONE) ? 0 : (since_load >= 0 ? since_load + 1 : -1);
+      if (code == LOAD_NONE && rng.chance(10)) begin
+        idle(rng.range(1, 6));
+      end
+    end
+    random_done = 1;
+    wait (writes_done);
+    drain();
+    apb_read_check(ADDR_ERRORS, 32'(model.errors), 0);
+    apb_read_check(ADDR_STREAM_COUNT, model.stream_count, 0);
+    apb_read_check(ADDR_WRITE_COUNT, model.write_count, 0);
+  endtask
+
+  // Bursts run beside the operand traffic. A burst starts only with no load
+  // outstanding and none accepted in the last cycles, where the order of a
+  // load and the burst's first row would depend on the wr_ready timing.
+  bit random_done;
+  bit writes_done;
+  longint last_load_edge = -100;
+
+  task automatic random_writes();
+    writes_done = 0;
+    while (!random_done) begin
+      int tile;
+      int blk;
+      int last_row;
+      idle(rng.range(20, 300));
+      while (!random_done && (wr_ready !== 1'b1 || (model.loaded && op_loaded !== 1'b1) ||
+                              edge_count + 1 - last_load_edge < 5)) begin
+        @(negedge clk);
+      end
+      if (random_done) begin
+        break;
+      end
+      tile = rng.range(0, TILES - 1);
+      blk = rng.range(0, 15);
+      last_row = rng.chance(10) ? rng.range(0, 30) : 31;
+      for (int row = 0; row <= last_row; row++) begin
+        wr_send(tile, row, blk, row_content(tile, blk, row));
+        if (rng.chance(5)) begin
+          idle(rng.range(1, 8));
+        end
+      end
+      // a cut burst is ended by a full one in the same tile
+      if (last_row != 31) begin
+        write_burst(tile, rng.range(0, 15), 0, 31);
+      end
+    end
+    writes_done = 1;
+  endtask
+
+  function automatic bit active_kind(bit swap);
+    twa_load source;
+    source = model.buffer_load[swap ? !model.select : model.select];
+    return source != null && source.kind;
+  endfunction
+
+  task automatic test_special();
+    special_content = 1;
+    $display("writing special blocks");
+    write_blocks(0, 6);
+    write_blocks(7, 7);
+    write_blocks(15, 15);
+    for (int blk = 0; blk <= 6; blk++) begin
+      // row loads of every group
+      for (int group = 0; group < row_groups(); group++) begin
+        load_and_swap(LOAD_ROWS, {5'(group), 4'(blk)});
+        for (int variant = 0; variant <= 13; variant++) begin
+          op_send(1, 0, LOAD_NONE, 0, operands(0, variant));
+        end
+      end
+      // column loads in the block
+      for (int pick = 0; pick < 6; pick++) begin
+        int group;
+        group = (blk * 32 + pick * 6 + (pick > 2 ? 1 : 0)) / LANES;
+        load_and_swap(LOAD_COLUMNS, 9'(group));
+        for (int variant = 0; variant <= 14; variant++) begin
+          op_send(1, 0, LOAD_NONE, 0, operands(1, variant));
+        end
+      end
+    end
+    // null lanes past the matrix
+    load_and_swap(LOAD_ROWS, {5'(31), 4'(0)});
+    stream_batch(4, 0, 0);
+    load_and_swap(LOAD_COLUMNS, 9'(column_groups() - 1));
+    stream_batch(4, 1, 0);
+    load_and_swap(LOAD_COLUMNS, 9'h1FF);
+    stream_batch(4, 1, 0);
+    drain();
+  endtask
+
+  task automatic test_groups();
+    $display("writing blocks 0..1");
+    write_blocks(0, 1);
+    for (int group = 0; (group + 1) * LANES <= 64; group++) begin
+      load_and_swap(LOAD_COLUMNS, 9'(group));
+      stream_batch(2, 1, 0);
+    end
+    for (int blk = 0; blk <= 1; blk++) begin
+      for (int group = 0; group < row_groups(); group++) begin
+        load_and_swap(LOAD_ROWS, {5'(group), 4'(blk)});
+        stream_batch(2, 0, 0);
+      end
+    end
+    drain();
+  endtask
+
+  task automatic test_bursts();
+    logic [31:0] rdata;
+    logic slverr;
+    $display("writing blocks 0..3");
+    write_blocks(0, 3);
+
+    // break after row 0 by another block, then a new row 0 right after row 8
+    write_burst(2, 0, 0, 0);
+    write_burst(2, 1, 0, 8);
+    write_burst(2, 1, 0, 31);
+
+    // partial burst from row 5
+    write_burst(3, 0, 5, 31);
+
+    // break after row 8 by a later row of another block
+    write_burst(5, 2, 0, 8);
+    write_burst(5, 3, 7, 31);
+
+    // break by a repeated row, then a row out of order
+    write_burst(6, 2, 0, 12);
+    write_burst(6, 2, 12, 14);
+    write_burst(6, 2, 20, 31);
+
+    // interleaved bursts of two tiles stay in order
+    for (int row = 0; row < 32; row++) begin
+      wr_send(0, row, 3, row_content(0, 3, row));
+      wr_send(1, row, 3, row_content(1, 3, row));
+    end
+    idle(30);
+
+    // every row and the columns of the touched blocks
+    for (int blk = 0; blk <= 3; blk++) begin
+      for (int group = 0; group < row_groups(); group++) begin
+        load_and_swap(LOAD_ROWS, {5'(group), 4'(blk)});
+        stream_batch(2, 0, 0);
+      end
+      for (int pick = 0; pick < 4; pick++) begin
+        load_and_swap(LOAD_COLUMNS, 9'((blk * 32 + pick * 9) / LANES));
+        stream_batch(2, 1, 0);
+      end
+    end
+    drain();
+    apb_read_check(ADDR_ERRORS, 32'h8, 0);
+    apb_read_check(ADDR_WRITE_COUNT, model.write_count, 0);
+    apb_write_check(ADDR_ERRORS, 32'h8, 0);
+    apb_read_check(ADDR_ERRORS, 32'h0, 0);
+  endtask
+
+  task automatic test_holds();
+    operand_t data;
+    // unloaded swaps right after reset never block the bus
+    op_send(1, 1, LOAD_NONE, 0, operands(0, 0));
+    op_send(1, 0, LOAD_NONE, 0, operands(0, 0));
+    op_send(1, 1, LOAD_NONE, 0, operands(1, 0));
+    op_send(0, 1, LOAD_NONE, 0, '0);
+    op_send(1, 0, LOAD_NONE, 0, operands(0, 0));
+    if (op_loaded !== 1'b0) begin
+      fail("op_loaded high after unloaded swaps");
+    end
+    drain();
+
+    $display("writing blocks 0..1");
+    write_blocks(0, 1);
+    load_and_swap(LOAD_ROWS, {5'(1), 4'(0)});
+    stream_batch(4, 0, 0);
+
+    // early swap right behind a column load
+    op_send(0, 0, LOAD_COLUMNS, 9'(20 / LANES), '0);
+    op_send(1, 1, LOAD_NONE, 0, operands(1, 0));
+    stream_batch(6, 1, 0);
+
+    // swaps with no load bring back stale row and column buffers: NaN
+    op_send(1, 1, LOAD_NONE, 0, operands(0, 0));
+    stream_batch(2, 0, 0);
+    op_send(1, 1, LOAD_NONE, 0, operands(1, 0));
+    stream_batch(2, 1, 0);
+    drain();
+    apb_read_check(ADDR_ERRORS, 32'h3, 0);
+    apb_write_check(ADDR_ERRORS, 32'h3, 0);
+
+    // a load asked for inside a burst waits for the burst to close
+    write_burst(4, 1, 0, 15);
+    op_send(0, 0, LOAD_COLUMNS, 9'(40 / LANES), '0);
+    idle(40);
+    apb_read_check(ADDR_CORE_STATUS, 32'h6, 0);
+    fork
+      op_send(1, 1, LOAD_NONE, 0, operands(1, 0));
+      begin
+        idle(6);
+        apb_read_check(ADDR_CORE_STATUS, 32'hE, 0);
+        write_burst(4, 1, 16, 31);
+      end
+    join
+    stream_batch(6, 1, 0);
+    drain();
+    apb_read_check(ADDR_ERRORS, 32'h1, 0);
+    apb_read_check(ADDR_CORE_STATUS, 32'h0, 0);
+
+    // a second load replaces the waiting one
+    write_burst(7, 0, 0, 20);
+    op_send(0, 0, LOAD_ROWS, {5'(2), 4'(0)}, '0);
+    op_send(0, 0, LOAD_ROWS, {5'(3), 4'(1)}, '0);
+    write_burst(7, 0, 21, 31);
+    wait_loaded();
+    op_send(1, 1, LOAD_NONE, 0, operands(0, 0));
+    stream_batch(3, 0, 0);
+    drain();
+  endtask
+
+  task automatic test_core_reset();
+    $display("writing blocks 0..3");
+    write_blocks(0, 3);
+    load_and_swap(LOAD_ROWS, {5'(0), 4'(1)});
+
+    // reset in mid-traffic with a load outstanding
+    fork
+      begin
+        for (int n = 0; n < 60; n++) begin
+          op_send(1, 0, (n == 10) ? LOAD_COLUMNS : LOAD_NONE, 9'(70 / LANES), operands(0, 0));
+        end
+      end
+      begin
+        idle(20);
+        core_reset(5);
+      end
+    join
+    drain();
+    // buffers are invalid after the reset
+    stream_batch(3, 0, 0);
+    load_and_swap(LOAD_COLUMNS, 9'(33 / LANES));
+    stream_batch(3, 1, 0);
+    drain();
+
+    // reset right after row 0 of a burst; the next row and a stream transfer
+    // are offered during the reset and taken in the first ready cycle
+    write_burst(1, 2, 0, 0);
+    core_reset_acting(3);
+    fork
+      write_burst(1, 2, 1, 31);
+      op_send(1, 0, LOAD_NONE, 0, operands(0, 0));
+    join
+    drain();
+
+    // reset at row 10
+    write_burst(2, 2, 0, 10);
+    core_reset_acting(2);
+    write_burst(2, 2, 11, 31);
+
+    // reset with a closing row and a held order break in flight
+    write_burst(4, 3, 0, 4);
+    write_burst(3, 3, 0, 31);
+    write_burst(4, 3, 9, 9);
+    core_reset(4);
+    write_burst(6, 1, 0, 31);
+    idle(40);
+
+    for (int blk = 0; blk <= 3; blk++) begin
+      for (int pick = 0; pick < 3; pick++) begin
+        load_and_swap(LOAD_COLUMNS, 9'((blk * 32 + pick * 11) / LANES));
+        stream_batch(2, 1, 0);
+      end
+      for (int group = 0; group < row_groups(); group += 3) begin
+        load_and_swap(LOAD_ROWS, {5'(group), 4'(blk)});
+        stream_batch(2, 0, 0);
+      end
+    end
+    drain();
+    apb_read_check(ADDR_STREAM_COUNT, model.stream_count, 0);
+    apb_read_check(ADDR_WRITE_COUNT, model.write_count, 0);
+  endtask
+
+  task automatic test_apb();
+    logic [11:0] read_only [$];
+    logic [31:0] rdata;
+    logic slverr;
+
+    // pclk registers
+    apb_read_check(ADDR_ID, ID_VALUE, 0);
+    apb_read_check(ADDR_CONFIG, 32'(LANES) | 32'h80, 0);
+    apb_read_check(ADDR_SCRATCH, 32'h0, 0);
+    apb_write_check(ADDR_SCRATCH, 32'hA5C3_0F96, 0);
+    apb_read_check(ADDR_SCRATCH, 32'hA5C3_0F96, 0);
+    apb_read_check(ADDR_RESET_STATUS, 32'h0, 0);
+
+    // core registers
+    apb_read_check(ADDR_CORE_STATUS, 32'h0, 0);
+    apb_read_check(ADDR_ERRORS, 32'h0, 0);
+    apb_read_check(ADDR_STREAM_COUNT, 32'h0, 0);
+    apb_read_check(ADDR_WRITE_COUNT, 32'h0, 0);
+
+    // every error bit
+    op_send(1, 1, LOAD_NONE, 0, operands(0, 0));
+    op_send(0, 0, 2'd3, 0, '0);
+    write_burst(1, 0, 5, 31);
+    write_blocks(0, 0);
+    op_send(0, 0, LOAD_ROWS, 9'h000, '0);
+    op_send(1, 1, LOAD_NONE, 0, operands(0, 0));
+    stream_batch(3, 0, 0);
+    drain();
+    apb_read_check(ADDR_ERRORS, 32'hF, 0);
+    apb_read_check(ADDR_CORE_STATUS, 32'h0, 0);
+    apb_read_check(ADDR_STREAM_COUNT, model.stream_count, 0);
+    apb_read_check(ADDR_WRITE_COUNT, model.write_count, 0);
+    apb_write_check(ADDR_ERRORS, 32'h5, 0);
+    apb_read_check(ADDR_ERRORS, 32'hA, 0);
+    apb_write_check(ADDR_ERRORS, 32'hFFFF_FFF0, 0);
+    apb_read_check(ADDR_ERRORS, 32'hA, 0);
+    apb_write_check(ADDR_ERRORS, 32'hA, 0);
+    apb_read_check(ADDR_ERRORS, 32'h0, 0);
+    op_send(0, 0, LOAD_ROWS, 9'h010, '0);
+    wait_loaded();
+    apb_read_check(ADDR_CORE_STATUS, 32'h1, 0);
+
+    // slave errors
+    apb_read_check(12'h020, 32'h0, 1);
+    apb_read_check(12'hFFC, 32'h0, 1);
+    apb_read_check(12'h001, 32'h0, 1);
+    apb_read_check(12'h00A, 32'h0, 1);
+    apb_read_check(12'h016, 32'h0, 1);
+    apb_write_check(12'h009, 32'h1234_5678, 1);
+    apb_write_check(12'h040, 32'h1234_5678, 1);
+    read_only = '{ADDR_ID, ADDR_CONFIG, ADDR_RESET_STATUS, ADDR_CORE_STATUS, ADDR_STREAM_COUNT,
+                  ADDR_WRITE_COUNT};
+    foreach (read_only[i]) begin
+      apb_write_check(read_only[i], 32'hFFFF_FFFF, 1);
+    end
+    apb_read_check(ADDR_SCRATCH, 32'hA5C3_0F96, 0);
+    apb_read_check(ADDR_ID, ID_VALUE, 0);
+    apb_read_check(ADDR_CORE_STATUS, 32'h1, 0);
+    apb_read_check(ADDR_STREAM_COUNT, model.stream_count, 0);
+    apb_read_check(ADDR_WRITE_COUNT, model.write_count, 0);
+
+    // core registers while the core is in reset
+    rst_n = 0;
+    idle(60);
+    apb_read_check(ADDR_RESET_STATUS, 32'h1, 0);
+    apb_read_check(ADDR_STREAM_COUNT, 32'h0, 1);
+    apb_read_check(ADDR_CORE_STATUS, 32'h0, 1);
+    apb_write_check(ADDR_ERRORS, 32'hF, 1);
+    apb_read_check(ADDR_SCRATCH, 32'hA5C3_0F96, 0);
+    rst_n = 1;
+    while (op_ready !== 1'b1) begin
+      @(negedge clk);
+    end
+    for (int n = 0; n < 50; n++) begin
+      apb_access(0, ADDR_RESET_STATUS, 32'h0, rdata, slverr);
+      if (rdata == 32'h0) begin
+        break;
+      end
+    end
+    apb_read_check(ADDR_RESET_STATUS, 32'h0, 0);
+    apb_read_check(ADDR_STREAM_COUNT, 32'h0, 0);
+    apb_read_check(ADDR_ERRORS, 32'h0, 0);
+    apb_read_check(ADDR_SCRATCH, 32'hA5C3_0F96, 0);
+  endtask
+
+  task automatic test_apb_reset();
+    logic [31:0] rdata;
+    logic slverr;
+    write_blocks(0, 0);
+    load_and_swap(LOAD_ROWS, 9'h000);
+    apb_write_check(ADDR_SCRATCH, 32'h0BAD_F00D, 0);
+    op_send(0, 0, 2'd3, 0, '0);
+
+    // presetn alone in mid-traffic
+    fork
+      stream_batch(400, 0, 0);
+      begin
+        idle(50);
+        @(negedge pclk);
+        presetn = 0;
+        repeat (3) @(negedge pclk);
+        for (int n = 0; n < 4; n++) begin
+          @(negedge pclk);
+          if (apb_pready !== 1'b0) begin
+            fail("apb_pready high while presetn is asserted");
+          end
+        end
+        presetn = 1;
+        apb_now = 1;
+        apb_read_check(ADDR_SCRATCH, 32'h0, 0);
+      end
+    join
+    drain();
+    apb_read_check(ADDR_ERRORS, 32'h4, 0);
+    apb_read_check(ADDR_STREAM_COUNT, model.stream_count, 0);
+
+    // presetn in the middle of an access to a core register
+    apb_write_check(ADDR_SCRATCH, 32'h1357_9BDF, 0);
+    @(negedge pclk);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = ADDR_STREAM_COUNT;
+    @(negedge pclk);
+    apb_penable = 1;
+    #2.0;
+    presetn = 0;
+    @(negedge pclk);
+    apb_psel = 0;
+    apb_penable = 0;
+    repeat (4) @(negedge pclk);
+    presetn = 1;
+    apb_now = 1;
+    apb_read_check(ADDR_WRITE_COUNT, model.write_count, 0);
+    apb_read_check(ADDR_STREAM_COUNT, model.stream_count, 0);
+    apb_read_check(ADDR_SCRATCH, 32'h0, 0);
+
+    // presetn in the access phase of a pclk register
+    @(negedge pclk);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = 1;
+    apb_paddr = ADDR_SCRATCH;
+    apb_pwdata = 32'h2468_ACE0;
+    @(negedge pclk);
+    apb_penable = 1;
+    presetn = 0;
+    @(negedge pclk);
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    repeat (3) @(negedge pclk);
+    presetn = 1;
+    apb_now = 1;
+    apb_read_check(ADDR_SCRATCH, 32'h0, 0);
+    apb_read_check(ADDR_ERRORS, 32'h4, 0);
+  endtask
+
+  // run selection
+  initial begin
+    test_name = "random";
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    rng = new(seed);
+    model = new(0);
+    special_content = 0;
+    trace = $test$plusargs("trace");
+    $display("test %s seed %0d lanes %0d period %0.3f ns", test_name, seed, LANES, period_ns);
+    @(negedge clk);
+    power_up();
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "special": test_special();
+      "bursts": test_bursts();
+      "groups": test_groups();
+      "holds": test_holds();
+      "core_reset": test_core_reset();
+      "apb": test_apb();
+      "apb_reset": test_apb_reset();
+      default: fail({"unknown test ", test_name});
+    endcase
+    drain();
+    idle(30);
+    finish_run();
+  end
+
+endmodule
