@@ -17,3 +17,8 @@ simulate = poppy sim --threads $(THREADS) --build-threads $(THREADS) -f $(1) --t
 # The job file pins the checker's threads (key threads).
 prove = eqcheck --config $(1)
 TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
+
+# Four-state simulation for the project's own regression: called as
+# $(FOURSTATE_SIM) -f LIST --top TOP
+FOURSTATE_SIM ?= poppy sim --threads 4
+export FOURSTATE_SIM
