@@ -11,6 +11,64 @@ module twa_fadd (
   output logic [31:0] sum
 );
 
+  // Sum and sum + 1 from one parallel prefix tree
+  // The tree is written out so that synthesis keeps both sums in parallel
+  // instead of sharing one adder behind a multiplexer.
+  function automatic logic [51:0] add_compound(input logic [24:0] x, input logic [24:0] y);
+    logic [24:0] propagate_bit;
+    logic [24:0] group_generate;
+    logic [24:0] group_propagate;
+    logic [25:0] carry_plain;
+    logic [25:0] carry_plus;
+    int          pair;
+
+    propagate_bit = x ^ y;
+    group_generate = x & y;
+    group_propagate = propagate_bit;
+    for (int level = 0; level < 5; level++) begin
+      for (int i = 0; i < 25; i++) begin
+        if (i[level]) begin
+          pair = ((i >> (level + 1)) << (level + 1)) + (1 << level) - 1;
+          group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[pair]);
+          group_propagate[i] = group_propagate[i] & group_propagate[pair];
+        end
+      end
+    end
+    carry_plain = {group_generate, 1'b0};
+    carry_plus = {group_generate | group_propagate, 1'b1};
+    return {carry_plain[25], propagate_bit ^ carry_plain[24:0], carry_plus[25], propagate_bit ^ carry_plus[24:0]};
+  endfunction
+
+  // Leading zeros as a tree over pairs, 31 at most
+  function automatic logic [4:0] count_leading(input logic [31:0] value);
+    logic [15:0]     zero_2;
+    logic [15:0]     count_2;
+    logic [7:0]      zero_4;
+    logic [7:0][1:0] count_4;
+    logic [3:0]      zero_8;
+    logic [3:0][2:0] count_8;
+    logic [1:0]      zero_16;
+    logic [1:0][3:0] count_16;
+
+    for (int i = 0; i < 16; i++) begin
+      zero_2[i] = !(value[2*i+1] | value[2*i]);
+      count_2[i] = !value[2*i+1];
+    end
+    for (int i = 0; i < 8; i++) begin
+      zero_4[i] = zero_2[2*i+1] & zero_2[2*i];
+      count_4[i] = zero_2[2*i+1] ? {1'b1, count_2[2*i]} : {1'b0, count_2[2*i+1]};
+    end
+    for (int i = 0; i < 4; i++) begin
+      zero_8[i] = zero_4[2*i+1] & zero_4[2*i];
+      count_8[i] = zero_4[2*i+1] ? {1'b1, count_4[2*i]} : {1'b0, count_4[2*i+1]};
+    end
+    for (int i = 0; i < 2; i++) begin
+      zero_16[i] = zero_8[2*i+1] & zero_8[2*i];
+      count_16[i] = zero_8[2*i+1] ? {1'b1, count_8[2*i]} : {1'b0, count_8[2*i+1]};
+    end
+    return zero_16[1] ? {1'b1, count_16[0]} : {1'b0, count_16[1]};
+  endfunction
+
   // classify operands
   logic a_nan;
   logic b_nan;
@@ -28,81 +86,131 @@ module twa_fadd (
   assign special_inf = a_inf | b_inf;
   assign special_sign = a_inf ? a[31] : b[31];
 
-  // order by exponent, both distances at once
+  // compare exponents
   // A zero exponent means zero here, because no input is subnormal.
-  logic [8:0]  a_ahead;
-  logic [8:0]  b_ahead;
+  logic [8:0]  a_difference;
+  logic [8:0]  b_difference;
   logic        a_major;
+  logic [7:0]  a_ahead;
+  logic [7:0]  b_ahead;
+  logic        subtract;
   logic [23:0] a_significand;
   logic [23:0] b_significand;
   logic [23:0] major_significand;
   logic [7:0]  major_exponent;
   logic        major_sign;
-  logic        subtract;
 
-  assign a_ahead = {1'b0, a[30:23]} - {1'b0, b[30:23]};
-  assign b_ahead = {1'b0, b[30:23]} - {1'b0, a[30:23]};
-  assign a_major = !a_ahead[8];
+  assign a_difference = {1'b0, a[30:23]} - {1'b0, b[30:23]};
+  assign b_difference = {1'b0, b[30:23]} - {1'b0, a[30:23]};
+  assign a_major = !a_difference[8];
+  assign a_ahead = a_difference[7:0];
+  assign b_ahead = b_difference[7:0];
+  assign subtract = a[31] != b[31];
   assign a_significand = {a[30:23] != 8'd0, a[22:0]};
   assign b_significand = {b[30:23] != 8'd0, b[22:0]};
   assign major_significand = a_major ? a_significand : b_significand;
   assign major_exponent = a_major ? a[30:23] : b[30:23];
   assign major_sign = a_major ? a[31] : b[31];
-  assign subtract = a[31] != b[31];
 
-  // far path: align both operands at once, then keep the minor one
+  // align both operands, then keep the minor one
+  // Each operand is shifted by its own distance, so the exponent compare only
+  // picks the result and does not wait in front of the shifter.
   logic [26:0] a_extended;
   logic [26:0] b_extended;
   logic [26:0] a_shifted;
   logic [26:0] b_shifted;
+  logic [4:0]  a_trailing;
+  logic [4:0]  b_trailing;
   logic        a_sticky;
   logic        b_sticky;
   logic [26:0] aligned;
-  logic [27:0] far_sum;
 
   assign a_extended = {a_significand, 3'b000};
   assign b_extended = {b_significand, 3'b000};
-  assign b_shifted = (a_ahead[7:0] > 8'd26) ? 27'd0 : (b_extended >> a_ahead[7:0]);
-  assign a_shifted = (b_ahead[7:0] > 8'd26) ? 27'd0 : (a_extended >> b_ahead[7:0]);
-  assign b_sticky = (a_ahead[7:0] > 8'd26) ? (|b_extended) : (|(b_extended & ~({27{1'b1}} << a_ahead[7:0])));
-  assign a_sticky = (b_ahead[7:0] > 8'd26) ? (|a_extended) : (|(a_extended & ~({27{1'b1}} << b_ahead[7:0])));
-  assign aligned = a_major ? {b_shifted[26:1], b_shifted[0] | b_sticky} : {a_shifted[26:1], a_shifted[0] | a_sticky};
-  assign far_sum = subtract ? ({1'b0, major_significand, 3'b000} - {1'b0, aligned})
-                            : ({1'b0, major_significand, 3'b000} + {1'b0, aligned});
 
-  // near path: every exponent relation at once, picked when the exponents are known
-  // Equal exponents make a the major operand, so a negative difference flips the sign.
+  always_comb begin
+    a_shifted = a_extended;
+    b_shifted = b_extended;
+    for (int level = 0; level < 5; level++) begin
+      if (b_ahead[level]) begin
+        a_shifted = a_shifted >> (1 << level);
+      end
+      if (a_ahead[level]) begin
+        b_shifted = b_shifted >> (1 << level);
+      end
+    end
+    if (b_ahead[7:5] != 3'd0) begin
+      a_shifted = 27'd0;
+    end
+    if (a_ahead[7:5] != 3'd0) begin
+      b_shifted = 27'd0;
+    end
+  end
+
+  // sticky: a set bit below the shift distance
+  // The count takes the hidden bit as set, because a zero operand has no sticky bit anyway.
+  assign a_trailing = count_leading({<<{6'b111111, a[22:0], 3'b000}});
+  assign b_trailing = count_leading({<<{6'b111111, b[22:0], 3'b000}});
+  assign a_sticky = a[30:23] != 8'd0 && b_ahead > {3'd0, a_trailing};
+  assign b_sticky = b[30:23] != 8'd0 && a_ahead > {3'd0, b_trailing};
+  assign aligned = a_major ? {b_shifted[26:1], b_shifted[0] | b_sticky} : {a_shifted[26:1], a_shifted[0] | a_sticky};
+
+  // near path: exponents equal or one apart, no shift before the subtraction
+  // Equal exponents make a the major operand, so a larger b flips the sign.
   logic        near_case;
-  logic [25:0] near_equal;
-  logic [25:0] near_equal_reverse;
-  logic [25:0] near_a_ahead;
-  logic [25:0] near_b_ahead;
+  logic [51:0] equal_sums;
+  logic        a_not_less;
+  logic [23:0] equal_difference;
+  logic [24:0] near_a_ahead;
+  logic [24:0] near_b_ahead;
   logic        near_flip;
   logic [24:0] near_difference;
+  logic        equal_exponent;
+  logic        a_one_ahead;
+  logic        b_one_ahead;
 
-  assign near_case = subtract & ((a_ahead == 9'd0) | (a_ahead == 9'd1) | (b_ahead == 9'd1));
-  assign near_equal = {1'b0, a_significand, 1'b0} - {1'b0, b_significand, 1'b0};
-  assign near_equal_reverse = {1'b0, b_significand, 1'b0} - {1'b0, a_significand, 1'b0};
-  assign near_a_ahead = {1'b0, a_significand, 1'b0} - {2'b00, b_significand};
-  assign near_b_ahead = {1'b0, b_significand, 1'b0} - {2'b00, a_significand};
+  // Exponents one apart are found without a carry chain: x - y == 1 exactly when
+  // x + ~y is zero, and a zero sum needs bit i of x ^ ~y to equal x | ~y of bit i - 1.
+  always_comb begin
+    a_one_ahead = 1'b1;
+    b_one_ahead = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      if (i == 0) begin
+        a_one_ahead = a_one_ahead & (a[23] ^ !b[23]) == 1'b0;
+        b_one_ahead = b_one_ahead & (b[23] ^ !a[23]) == 1'b0;
+      end
+      else begin
+        a_one_ahead = a_one_ahead & ((a[23+i] ^ !b[23+i]) == (a[22+i] | !b[22+i]));
+        b_one_ahead = b_one_ahead & ((b[23+i] ^ !a[23+i]) == (b[22+i] | !a[22+i]));
+      end
+    end
+  end
+
+  assign equal_exponent = a[30:23] == b[30:23];
+  assign near_case = subtract & (equal_exponent | a_one_ahead | b_one_ahead);
+  assign equal_sums = add_compound({1'b0, a_significand}, {1'b0, ~b_significand});
+  assign a_not_less = equal_sums[24];
+  assign equal_difference = a_not_less ? equal_sums[23:0] : ~equal_sums[49:26];
+  // Both differences are built from the inputs, and the exponent check only picks one.
+  assign near_a_ahead = {a_significand, 1'b0} + {1'b1, ~b_significand} + 25'd1;
+  assign near_b_ahead = {b_significand, 1'b0} + {1'b1, ~a_significand} + 25'd1;
 
   always_comb begin
     near_flip = 1'b0;
-    if (a_ahead != 9'd0) begin
-      near_difference = a_major ? near_a_ahead[24:0] : near_b_ahead[24:0];
-    end
-    else if (near_equal[25]) begin
-      near_flip = 1'b1;
-      near_difference = near_equal_reverse[24:0];
+    if (!equal_exponent) begin
+      near_difference = a_one_ahead ? near_a_ahead : near_b_ahead;
     end
     else begin
-      near_difference = near_equal[24:0];
+      near_flip = !a_not_less;
+      near_difference = {equal_difference, 1'b0};
     end
   end
 
   // first stage registers
   logic        first_clock;
-  logic [27:0] first_sum;
+  logic [23:0] first_major;
+  logic [26:0] first_minor;
+  logic        first_subtract;
   logic [24:0] first_difference;
   logic        first_near;
   logic        first_near_sign;
@@ -119,8 +227,11 @@ module twa_fadd (
     .gclk        (first_clock)
   );
 
+  // Store the minor operand inverted for a subtraction, so the second stage only adds.
   always_ff @(posedge first_clock) begin
-    first_sum <= far_sum;
+    first_major <= major_significand;
+    first_minor <= aligned ^ {27{subtract}};
+    first_subtract <= subtract;
     first_difference <= near_difference;
     first_near <= near_case;
     first_near_sign <= major_sign ^ near_flip;
@@ -136,116 +247,83 @@ module twa_fadd (
 
   assign use_near = first_near & !first_difference[24];
 
-  // far path: round each normalization at once, then pick one
+  // far path: both sums of the upper bits
+  // For a subtraction the upper sum is one short, and the borrow of the three low
+  // bits is taken by choosing the sum + 1 when the low bits are zero.
+  logic [51:0] far_sums;
+  logic [24:0] plain;
+  logic [24:0] plus;
+  logic [2:0]  low;
+  logic        low_borrow;
+
+  assign far_sums = add_compound({1'b0, first_major}, {first_subtract, first_minor[26:3]});
+  assign plain = far_sums[50:26];
+  assign plus = far_sums[24:0];
+  assign low = first_subtract ? (first_minor[2:0] + 3'd1) : first_minor[2:0];
+  assign low_borrow = first_subtract & (first_minor[2:0] == 3'b111);
+
+  // round each alignment with its own early decision
   logic        carry_case;
   logic        normal_case;
   logic        round_carry;
   logic        round_normal;
   logic        round_low;
-  logic [24:0] carry_next;
-  logic [24:0] normal_next;
-  logic [24:0] low_next;
-  logic        far_over;
+  logic        low_from_plus;
+  logic [22:0] carry_fraction;
+  logic [22:0] normal_fraction;
+  logic [22:0] low_fraction;
+
+  assign round_carry = plain[0] & (plain[1] | (|low));
+  assign round_normal = low[2] & (plain[0] | low[1] | low[0]);
+  assign round_low = low[1] & (low[2] | low[0]);
+  assign low_from_plus = low_borrow | (round_low & low[2]);
+  assign carry_fraction = round_carry ? plus[23:1] : plain[23:1];
+  assign normal_fraction = (low_borrow | round_normal) ? plus[22:0] : plain[22:0];
+  assign low_fraction = low_from_plus ? {plus[21:0], 1'b0} : {plain[21:0], low[2] | round_low};
+
+  // pick the alignment by the carry out and the leading bit
   logic [22:0] far_fraction;
+  logic [1:0]  exponent_step;
 
-  assign carry_case = first_sum[27];
-  assign normal_case = !first_sum[27] & first_sum[26];
-  assign round_carry = first_sum[3] & (first_sum[4] | first_sum[2] | first_sum[1] | first_sum[0]);
-  assign round_normal = first_sum[2] & (first_sum[3] | first_sum[1] | first_sum[0]);
-  assign round_low = first_sum[1] & (first_sum[2] | first_sum[0]);
-  assign carry_next = {1'b0, first_sum[27:4]} + 25'd1;
-  assign normal_next = {1'b0, first_sum[26:3]} + 25'd1;
-  assign low_next = {1'b0, first_sum[25:2]} + 25'd1;
+  assign carry_case = !first_subtract & plain[24];
+  assign normal_case = low_borrow ? plus[23] : plain[23];
 
-  // a carry out of the rounding leaves an all-zero fraction
   always_comb begin
     if (carry_case) begin
-      far_over = round_carry & carry_next[24];
-      far_fraction = round_carry ? carry_next[22:0] : first_sum[26:4];
+      far_fraction = carry_fraction;
+      exponent_step = 2'd2;
     end
     else if (normal_case) begin
-      far_over = round_normal & normal_next[24];
-      far_fraction = round_normal ? normal_next[22:0] : first_sum[25:3];
+      far_fraction = normal_fraction;
+      exponent_step = (!low_borrow & round_normal & plus[24]) ? 2'd2 : 2'd1;
     end
     else begin
-      far_over = round_low & low_next[24];
-      far_fraction = round_low ? low_next[22:0] : first_sum[24:2];
+      far_fraction = low_fraction;
+      exponent_step = (!low_borrow & round_low & low[2] & plus[23]) ? 2'd1 : 2'd0;
     end
   end
 
-  // far exponent: the major exponent moved by -1 to +2, with its range checked against constants
+  // far exponent: the major exponent moved by -1 to +1
+  // A zero major exponent means two zero operands.
   logic [7:0] far_exponent;
   logic       far_overflow;
   logic       far_underflow;
-  logic [1:0] exponent_step;
 
   always_comb begin
-    if (carry_case) begin
-      exponent_step = far_over ? 2'd3 : 2'd2;
-    end
-    else if (normal_case) begin
-      exponent_step = far_over ? 2'd2 : 2'd1;
-    end
-    else begin
-      exponent_step = far_over ? 2'd1 : 2'd0;
-    end
     case (exponent_step)
-      2'd0: begin
-        far_exponent = first_exponent - 8'd1;
-        far_overflow = 1'b0;
-        far_underflow = first_exponent <= 8'd1;
-      end
-      2'd1: begin
-        far_exponent = first_exponent;
-        far_overflow = first_exponent == 8'd255;
-        far_underflow = first_exponent == 8'd0;
-      end
-      2'd2: begin
-        far_exponent = first_exponent + 8'd1;
-        far_overflow = first_exponent >= 8'd254;
-        far_underflow = 1'b0;
-      end
-      default: begin
-        far_exponent = first_exponent + 8'd2;
-        far_overflow = first_exponent >= 8'd253;
-        far_underflow = 1'b0;
-      end
+      2'd0: far_exponent = first_exponent - 8'd1;
+      2'd1: far_exponent = first_exponent;
+      default: far_exponent = first_exponent + 8'd1;
     endcase
   end
 
-  // near path: count leading zeros as a tree over pairs
-  logic [31:0] padded;
-  logic [15:0] zero_2;
-  logic [15:0] count_2;
-  logic [7:0]  zero_4;
-  logic [7:0][1:0] count_4;
-  logic [3:0]  zero_8;
-  logic [3:0][2:0] count_8;
-  logic [1:0]  zero_16;
-  logic [1:0][3:0] count_16;
-  logic [4:0]  leading;
+  assign far_overflow = (first_exponent == 8'd254) & (exponent_step == 2'd2);
+  assign far_underflow = (first_exponent == 8'd0) | ((first_exponent == 8'd1) & (exponent_step == 2'd0));
 
-  assign padded = {first_difference, 7'h7F};
+  // near path: normalize by the leading zeros
+  logic [4:0] leading;
 
-  always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      zero_2[i] = !(padded[2*i+1] | padded[2*i]);
-      count_2[i] = !padded[2*i+1];
-    end
-    for (int i = 0; i < 8; i++) begin
-      zero_4[i] = zero_2[2*i+1] & zero_2[2*i];
-      count_4[i] = zero_2[2*i+1] ? {1'b1, count_2[2*i]} : {1'b0, count_2[2*i+1]};
-    end
-    for (int i = 0; i < 4; i++) begin
-      zero_8[i] = zero_4[2*i+1] & zero_4[2*i];
-      count_8[i] = zero_4[2*i+1] ? {1'b1, count_4[2*i]} : {1'b0, count_4[2*i+1]};
-    end
-    for (int i = 0; i < 2; i++) begin
-      zero_16[i] = zero_8[2*i+1] & zero_8[2*i];
-      count_16[i] = zero_8[2*i+1] ? {1'b1, count_8[2*i]} : {1'b0, count_8[2*i+1]};
-    end
-    leading = zero_16[1] ? {1'b1, count_16[0]} : {1'b0, count_16[1]};
-  end
+  assign leading = count_leading({first_difference, 7'h7F});
 
   // shift by the count, its early high bits first
   logic [24:0] shift_16;
@@ -282,14 +360,11 @@ module twa_fadd (
         result = {first_near_sign, near_exponent, near_normal[23:1]};
       end
     end
-    else if (first_sum[27:25] == 3'd0) begin
+    else if (far_underflow) begin
       result = 32'd0;
     end
     else if (far_overflow) begin
       result = {first_sign, 8'hFF, 23'd0};
-    end
-    else if (far_underflow) begin
-      result = 32'd0;
     end
     else begin
       result = {first_sign, far_exponent, far_fraction};
