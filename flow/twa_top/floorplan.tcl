@@ -53,49 +53,191 @@ foreach name $tiles {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
-# Keep each column's pair sums between its two tiles
-# The pair adder reads both tiles' result registers with no register of its
-# own in between, so its wires must stay short. A region also fences other
-# cells out, so each takes only a slice of the spine at the middle of its
-# column, where the tiles' result pins stand.
-proc guide_instances {block name test box} {
+# Guide groups of cells into regions
+# A region also fences other cells out, so each is kept to a slice of the spine.
+proc plain_name {inst} {
+  return [string map [list "\\" ""] [$inst getName]]
+}
+proc is_register {inst} {
+  return [regexp {^(DFFHQN|SDFH)} [[$inst getMaster] getName]]
+}
+proc guide_instances {block name box insts} {
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
   set group [odb::dbGroup_create $region $name]
-  set count 0
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts "floorplan: [llength $insts] cells in $name"
+}
+proc matching_instances {block pattern} {
+  set found {}
   foreach inst [$block getInsts] {
-    if {[{*}$test [$inst getName]]} {
-      $group addInst $inst
-      incr count
+    if {[regexp $pattern [plain_name $inst]]} {
+      lappend found $inst
     }
   }
-  puts "floorplan: $count cells in $name"
+  return $found
 }
-proc is_pair_of {column name} {
-  set name [string map [list "\\" ""] $name]
-  return [expr {[string match u_reduce.* $name] && [string first ".g_pair\[$column\]." $name] > 0}]
+
+# Add the registers that feed a set of cells directly
+# Only data registers of the reduction and the east band count, with the
+# inverters and buffers in between, and none that another region holds already.
+proc with_feeding_registers {insts} {
+  set found [dict create]
+  foreach inst $insts {
+    dict set found [plain_name $inst] $inst
+  }
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getMTerm] getName] in {CLK SE SI}} {
+        continue
+      }
+      foreach source [feeding_registers $net] {
+        dict set found [plain_name $source] $source
+      }
+    }
+  }
+  return [dict values $found]
+}
+proc feeding_registers {net} {
+  set found {}
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} {
+      continue
+    }
+    set source [$driver getInst]
+    if {[$source getGroup] ne "NULL"} {
+      continue
+    }
+    if {[is_register $source] && [regexp {^u_(reduce|east\.g_column)} [plain_name $source]]} {
+      lappend found $source
+    } elseif {[regexp {^(INV|BUF)} [[$source getMaster] getName]]} {
+      set input [$source findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        foreach register [feeding_registers [$input getNet]] {
+          lappend found $source $register
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Find the logic in front of a set of registers within one unit
+# The search runs back through registers too, so it takes in the state that
+# the registers decode.
+proc fanin_cone {insts prefix} {
+  set cone [dict create]
+  foreach inst $insts {
+    dict set cone [plain_name $inst] $inst
+  }
+  set queue $insts
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue inst]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getMTerm] getName] in {CLK SE SI}} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set source [$driver getInst]
+        set name [plain_name $source]
+        if {[$driver isOutputSignal] && [string match $prefix $name] && ![dict exists $cone $name]} {
+          dict set cone $name $source
+          lappend queue $source
+        }
+      }
+    }
+  }
+  return [dict values $cone]
+}
+
+# Keep each column's pair sums between its two tiles
+# The pair adder reads both tiles' results from their capture registers, which
+# stand with it in a slice of the spine at the middle of the column.
+proc column_middle {column} {
+  global core_margin west_band tile_width tile_channel
+  return [expr {$core_margin + $west_band + $column * ($tile_width + $tile_channel) + $tile_width / 2}]
 }
 for {set column 0} {$column < 4} {incr column} {
-  set middle [expr {$core_margin + $west_band + $column * ($tile_width + $tile_channel) + $tile_width / 2}]
-  set left [expr {$middle - $pair_width / 2}]
-  set right [expr {$middle + $pair_width / 2}]
-  guide_instances $block pair_$column [list is_pair_of $column] [list $left $spine_bottom $right $spine_top]
+  set left [expr {[column_middle $column] - $pair_width / 2}]
+  set right [expr {[column_middle $column] + $pair_width / 2}]
+  set cells [matching_instances $block "^u_reduce\\.g_lane\\\[\\d+\\\]\\.g_pair\\\[$column\\\]\\."]
+  guide_instances $block pair_$column [list $left $spine_bottom $right $spine_top] [with_feeding_registers $cells]
 }
+
+# Keep the later adders beside their operands
+# The left adder and its operand registers stand west of the second column's
+# pairs. The right and final adders share a slice west of the fourth column's,
+# clear of that tile's write and load pins. The delay registers between the
+# levels stay free.
+set pair_1_left [expr {[column_middle 1] - $pair_width / 2}]
+set pair_3_left [expr {[column_middle 3] - $pair_width / 2}]
+set cells [matching_instances $block {^u_reduce\.g_lane\[\d+\]\.u_left\.}]
+guide_instances $block adders_left [list [expr {$pair_1_left - $pair_width}] $spine_bottom $pair_1_left $spine_top] \
+  [with_feeding_registers $cells]
+set cells [matching_instances $block {^u_reduce\.g_lane\[\d+\]\.(u_right|u_final)\.}]
+guide_instances $block adders_right [list [expr {$pair_3_left - $pair_width}] $spine_bottom $pair_3_left $spine_top] \
+  [with_feeding_registers $cells]
+
+# Keep the result registers in the east band beside the spine
+set east_left [expr {$core_right - $east_band}]
+guide_instances $block result_registers [list $east_left $spine_bottom $core_right $spine_top] \
+  [matching_instances $block {^u_east\.(res_data|res_valid|res_kind|u_gate_output)}]
+
+# Keep the west band's handshake logic beside its pins
+# The ready and loaded registers and all the state and logic in front of them
+# take the handshake pins, whose input delays are large. The data registers
+# stay free.
+set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+set handshake [matching_instances $block {^u_west\.(wr_ready|op_ready|op_loaded)\$}]
+guide_instances $block west_control [list $core_margin [expr {$spine_middle - $control_height / 2}] \
+  [expr {$core_margin + $control_width}] [expr {$spine_middle + $control_height / 2}]] \
+  [fanin_cone $handshake u_west.*]
 
 # Insert taps and end caps, cutting rows around the tiles
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Place pins by interface
-# Operand and write pins stand on the west edge around the spine, results on the
-# east edge, and APB, scan, clocks and resets on the south edge.
-set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+# Operand and write pins stand on the west edge around the spine: the handshake
+# pins together at the middle beside the control logic, the north tiles' data
+# above them and the south tiles' below. Results stand on the east edge beside
+# the spine in bit order, and APB, scan, clocks and resets on the south edge.
+# The APB pins stand under the west band, which holds the core registers that
+# the APB reads, so the crossing and the counters stay in the band.
 set west_low [expr {$spine_middle - $west_pin_span / 2}]
 set west_high [expr {$spine_middle + $west_pin_span / 2}]
+set control_low [expr {$spine_middle - $control_pin_span / 2}]
+set control_high [expr {$spine_middle + $control_pin_span / 2}]
 place_pin -pin_name clk -layer M5 -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
-set_io_pin_constraint -pin_names [get_ports {op_* wr_*}] -region left:$west_low-$west_high
-set_io_pin_constraint -pin_names [get_ports {res_*}] -region right:*
-set_io_pin_constraint -pin_names [get_ports {apb_* scan_* pclk rst_n presetn}] -region bottom:*
+set control_ports [get_ports {op_valid op_stream op_swap op_load[*] op_sel[*] op_ready op_loaded
+  wr_valid wr_ready wr_tile[*] wr_row[*] wr_blk[*]}]
+set_io_pin_constraint -pin_names $control_ports -region left:$control_low-$control_high
+proc bus_ports {bus first last} {
+  set names {}
+  for {set bit $first} {$bit <= $last} {incr bit} {
+    lappend names "$bus\[$bit\]"
+  }
+  return $names
+}
+set operand_bits [llength [get_ports op_data*]]
+set write_bits [llength [get_ports wr_data*]]
+set result_bits [llength [get_ports res_data*]]
+set north_ports [concat [bus_ports op_data 0 [expr {$operand_bits / 2 - 1}]] \
+  [bus_ports wr_data 0 [expr {$write_bits / 2 - 1}]]]
+set south_ports [concat [bus_ports op_data [expr {$operand_bits / 2}] [expr {$operand_bits - 1}]] \
+  [bus_ports wr_data [expr {$write_bits / 2}] [expr {$write_bits - 1}]]]
+set_io_pin_constraint -pin_names [get_ports $north_ports] -region left:$control_high-$west_high
+set_io_pin_constraint -pin_names [get_ports $south_ports] -region left:$west_low-$control_low
+set result_ports [get_ports [concat res_valid res_kind [bus_ports res_data 0 [expr {$result_bits - 1}]]]]
+set_io_pin_constraint -pin_names $result_ports -region right:$spine_bottom-$spine_top
+set_io_pin_constraint -pin_names $result_ports -group -order
+set west_end [expr {$core_margin + $west_band}]
+set_io_pin_constraint -pin_names [get_ports {apb_* pclk presetn rst_n}] -region bottom:$core_margin-$west_end
+set_io_pin_constraint -pin_names [get_ports {scan_*}] -region bottom:*
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -exclude top:*
 
 # Build the power grid

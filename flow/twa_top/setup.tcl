@@ -19,7 +19,10 @@ set tile_channel 10.0
 set edge_gap 3.0
 set macro_halo 1.0
 set west_pin_span 170.0
+set control_pin_span 4.0
 set pair_width 30.0
+set control_width 80.0
+set control_height 40.0
 set signal_layers M2-M7
 set clock_layers M4-M7
 set scan_enable_port scan_en
