@@ -79,7 +79,8 @@ run that covers it. Runs marked later are made on the routed netlists.
        tile input register behind the last spine stage and two east-band stages.
      - high
      - Column k's last spine stage is the tile's own input register and the east band has one
-       stage. The count is 22, register by register.
+       stage, which gives 22 register by register. Placement later spent the two spare cycles on
+       capture registers in front of the second-level and final adders, so the count is 24.
      - ``workload``, figures ``latency_forward_cycles`` and ``latency_transposed_cycles``
    * - R9
      - A 145 x 130 um tile could not reach 62% utilization. The macros (6,320 um\ :sup:`2`), about

@@ -298,7 +298,7 @@ Results
 
 Every accepted stream transfer gives exactly one result transfer, in acceptance order, with
 ``res_valid`` = 1 for one cycle. A transfer accepted at edge n is sampled by the receiver at edge
-n + 22. There is no backpressure. ``res_kind`` and ``res_data`` are to be ignored while
+n + 24. There is no backpressure. ``res_kind`` and ``res_data`` are to be ignored while
 ``res_valid`` is 0.
 
 Slot (t, l) is ``res_data[32*(t*LANES + l) +: 32]``.

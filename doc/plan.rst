@@ -307,11 +307,11 @@ Each addition is an FP32 addition rounded to nearest, ties to even, with these r
 Latency
 =======
 
-A stream transfer accepted at edge n gives its result at the ports at edge n + 22, in both
-products. The count runs from the west input register (position 1) to the east output register
-(position 22), so 2 cycles of the required 24 remain. Position p is the clock edge, counted from the
-edge that loads the west input register as 1, at which each register on the path is loaded.
-Column k means the tile column (k = t mod 4).
+A stream transfer accepted at edge n gives its result at the ports at edge n + 24, in both
+products, which is the limit that the specification sets. The count runs from the west input
+register (position 1) to the east output register (position 24). Position p is the clock edge,
+counted from the edge that loads the west input register as 1, at which each register on the path
+is loaded. Column k means the tile column (k = t mod 4).
 
 .. list-table:: Pipeline positions
    :header-rows: 1
@@ -335,29 +335,63 @@ Column k means the tile column (k = t mod 4).
    * - Tile output register (tile edge 9)
      - k + 11
      - k + 11
+   * - Capture register in ``twa_east``
+     - k + 12
+     - k + 12
    * - Pair sum v\ :sub:`k` + v\ :sub:`k+4`, two stages
      -
-     - k + 12, k + 13
-   * - Second level (columns 0 + 1 and 2 + 3), two stages, the first sum delayed to match the second
+     - k + 13, k + 14
+   * - Alignment of the earlier pair sum (columns 0 and 2)
      -
-     - 17, 18
-   * - Transport to the east band
+     - 15 and 17
+   * - Capture of the second-level operands (columns 0 + 1, columns 2 + 3)
      -
-     - 19
+     - 16 and 18
+   * - Second-level sums, two stages each
+     -
+     - 17, 18 and 19, 20
+   * - Delay of the left sum
+     -
+     - 19, 20
+   * - Capture of the final operands
+     -
+     - 21
    * - Final sum, two stages
      -
-     - 20, 21
+     - 22, 23
    * - Forward delay in ``twa_east``
-     - up to 21
+     - k + 13 to 23
      -
    * - East output register
-     - 22
-     - 22
+     - 24
+     - 24
 
-For tile column 3 the transposed count is 1 (west), 3 (spine), 10 (tile), 2 + 2 + 1 + 2
-(reduction) and 1 (east), which is 22. Writes and loads take the same spine path as the operands,
-so every tile sees streams, swaps, loads and writes in acceptance order with the same offset.
+For tile column 3 the transposed count is 1 (west), 3 (spine), 10 (tile), 1 (capture), 2 (pair
+sum), 1 + 2 (second level), 1 + 2 (final sum) and 1 (east), which is 24. Every adder of the
+reduction starts at a register next to it, because the operands of the second level and of the
+final sum come from adders on the far side of the spine.
 
+The operand control (``op_stream``, ``op_swap`` and the routing kind) leaves the west band from
+registers loaded at position 1. Loads and writes leave it one stage later, from a load register and
+a write register at position 2, so the decisions to start a load or pass a write on have a cycle of
+their own before the long wires to column 0 and the spine. A load or write decided in the cycle
+after edge m enters the tile input registers of column k at edge m + k + 2, one edge later than a
+stream transfer or swap passed on in the same cycle. Loads and writes keep their order among
+themselves. A load can reach a tile together with the operands of the next transfer, which use the
+active blocks and so are not affected by it, and a swap never reaches a tile before the load that it
+makes active is complete there.
+
+Load and swap timing
+--------------------
+
+The west band counts each started load for T_FILL + 1 cycles, the extra cycle being the load
+register. A swap held behind the load leaves the west input register when the count reaches 0, so
+it enters every tile exactly T_FILL edges after the load did. ``op_loaded`` rises one cycle before
+the count reaches 0, so a swap accepted while ``op_loaded`` is 1 is never held. For a load started
+in the cycle after edge m, ``op_loaded`` rises at edge m + T_FILL and a held swap is passed on in
+the cycle after edge m + T_FILL + 1. The write collision window (N + 2 edges) and the write engine
+drain (24 cycles) are counted in the west band between decisions that pass through the same load
+and write registers, so they keep their values.
 
 Resets
 ======
@@ -533,8 +567,9 @@ Write engine drain
 
 Reset timing
    Between the start of ``rst`` and the start of ``rst_wr`` the write path must empty.
-   An order-breaking write may wait up to one drain (24 cycles) in the west band, then takes 4
-   cycles of spine and one more drain (24 cycles), 52 cycles in all, which leaves 12 cycles.
+   An order-breaking write may wait up to one drain (24 cycles) in the west band, then takes 5
+   cycles through the write register and the spine and one more drain (24 cycles), 53 cycles in
+   all, which leaves 11 cycles.
 
 Port budgets
    The budgets count from the mean clock arrival at the port registers, with 25 ps of setup

@@ -11,13 +11,13 @@ module twa_east
   input  logic                        in_stream,
   input  logic                        in_kind,
 
-  // tile results (column c registered at position c + 11) and the reduced sums (position 21)
+  // tile results (column c registered at position c + 11) and the reduced sums (position 23)
   input  logic [RESULT_BITS-1:0]      tile_results,
   input  logic [LANES*32-1:0]         reduced,
 
   // column results registered at position c + 12, and transposed valids by position
   output logic [RESULT_BITS-1:0]      captured,
-  output logic [20:12]                reduce_enable,
+  output logic [22:12]                reduce_enable,
 
   output logic                        res_valid,
   output logic                        res_kind,
@@ -44,9 +44,9 @@ module twa_east
     tag_kind[LAST:2] <= tag_kind[LAST-1:1];
   end
 
-  assign reduce_enable = tag_valid[20:12] & tag_kind[20:12];
+  assign reduce_enable = tag_valid[22:12] & tag_kind[22:12];
 
-  // capture every column's results, then delay forward results to position 21
+  // capture every column's results, then delay forward results to position 23
   // The capture register also feeds the reduction, so no adder starts at a tile pin.
   // Each delay stage holds the inverse of the one before it: the library's flip-flops
   // have only an inverted output, so the chain then needs no inverters.
@@ -106,7 +106,7 @@ module twa_east
 
   assign transposed = {{(RESULT_BITS-LANES*32){1'b0}}, reduced};
 
-  // output register at position 22
+  // output register at position 24
   logic output_clock;
 
   twa_clock_gate u_gate_output (

@@ -17,7 +17,7 @@ package twa_pkg;
 
   // pipeline
   localparam int TILE_LAT = 9;
-  localparam int LAT = 22;
+  localparam int LAT = 24;
   localparam int WR_DRAIN = 24;
   localparam int T_FILL_ROWS = 6;
   localparam int T_FILL_COLS_OFFSET = 6;

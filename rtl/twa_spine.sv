@@ -8,15 +8,14 @@ module twa_spine
   input  logic                            rst_wr,
   input  logic                            scan_en,
 
-  // position 1 from the west band
+  // operands at position 1, loads and writes at position 2, from the west band
   input  logic                            in_stream,
   input  logic                            in_swap,
   input  logic [TILES*BLOCK_BITS-1:0]     in_blocks,
   input  logic                            in_load_valid,
   input  logic                            in_load_kind,
   input  logic [8:0]                      in_load_sel,
-  input  logic                            in_write_valid,
-  input  logic [2:0]                      in_write_tile,
+  input  logic [TILES-1:0]                in_write_valid,
   input  logic                            in_write_first,
   input  logic                            in_write_close,
   input  logic [4:0]                      in_write_row,
@@ -46,8 +45,7 @@ module twa_spine
   logic                  load_valid [COLUMNS];
   logic                  load_kind [COLUMNS];
   logic [8:0]            load_sel [COLUMNS];
-  logic                  write_valid [COLUMNS];
-  logic [2:0]            write_tile [COLUMNS];
+  logic [TILES-1:0]      write_valid [COLUMNS];
   logic                  write_first [COLUMNS];
   logic                  write_close [COLUMNS];
   logic [4:0]            write_row [COLUMNS];
@@ -62,7 +60,6 @@ module twa_spine
   assign load_kind[0] = in_load_kind;
   assign load_sel[0] = in_load_sel;
   assign write_valid[0] = in_write_valid;
-  assign write_tile[0] = in_write_tile;
   assign write_first[0] = in_write_first;
   assign write_close[0] = in_write_close;
   assign write_row[0] = in_write_row;
@@ -78,9 +75,14 @@ module twa_spine
   for (genvar s = 1; s < COLUMNS; s++) begin : g_stage
     logic operand_clock;
     logic write_clock;
-    logic write_onward;
+    logic [TILES-1:0] write_ahead;
+    logic             write_onward;
 
-    assign write_onward = write_valid[s-1] & (write_tile[s-1][1:0] >= 2'(s));
+    for (genvar t = 0; t < TILES; t++) begin : g_ahead
+      assign write_ahead[t] = write_valid[s-1][t] & (t % COLUMNS >= s);
+    end
+
+    assign write_onward = |write_ahead;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -115,10 +117,10 @@ module twa_spine
     // writes to the columns still ahead
     always_ff @(posedge clk) begin
       if (rst_wr) begin
-        write_valid[s] <= 1'b0;
+        write_valid[s] <= '0;
       end
       else begin
-        write_valid[s] <= write_onward;
+        write_valid[s] <= write_ahead;
       end
     end
 
@@ -130,7 +132,6 @@ module twa_spine
     );
 
     always_ff @(posedge write_clock) begin
-      write_tile[s] <= write_tile[s-1];
       write_first[s] <= write_first[s-1];
       write_close[s] <= write_close[s-1];
       write_row[s] <= write_row[s-1];
@@ -150,7 +151,7 @@ module twa_spine
     assign tile_load_valid[t] = load_valid[C];
     assign tile_load_kind[t] = load_kind[C];
     assign tile_load_sel[t*9 +: 9] = load_sel[C];
-    assign tile_write_valid[t] = write_valid[C] & (write_tile[C] == 3'(t));
+    assign tile_write_valid[t] = write_valid[C][t];
     assign tile_write_first[t] = write_first[C];
     assign tile_write_close[t] = write_close[C];
     assign tile_write_row[t*5 +: 5] = write_row[C];

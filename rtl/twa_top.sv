@@ -51,8 +51,7 @@ module twa_top
   logic                        west_load_valid;
   logic                        west_load_kind;
   logic [8:0]                  west_load_sel;
-  logic                        west_write_valid;
-  logic [2:0]                  west_write_tile;
+  logic [TILES-1:0]            west_write_valid;
   logic                        west_write_first;
   logic                        west_write_close;
   logic [4:0]                  west_write_row;
@@ -97,7 +96,6 @@ module twa_top
     .out_load_kind   (west_load_kind),
     .out_load_sel    (west_load_sel),
     .out_write_valid (west_write_valid),
-    .out_write_tile  (west_write_tile),
     .out_write_first (west_write_first),
     .out_write_close (west_write_close),
     .out_write_row   (west_write_row),
@@ -144,7 +142,6 @@ module twa_top
     .in_load_kind     (west_load_kind),
     .in_load_sel      (west_load_sel),
     .in_write_valid   (west_write_valid),
-    .in_write_tile    (west_write_tile),
     .in_write_first   (west_write_first),
     .in_write_close   (west_write_close),
     .in_write_row     (west_write_row),
@@ -361,7 +358,7 @@ module twa_top
   // res_valid outputs are not needed here.
 
   logic [RESULT_BITS-1:0] captured;
-  logic [20:12]           reduce_enable;
+  logic [22:12]           reduce_enable;
   logic [LANES*32-1:0]    reduced;
 
   twa_reduce u_reduce (

@@ -25,7 +25,7 @@ module twa_west
   input  logic [BLOCK_BITS-1:0]            wr_data,
   output logic                             wr_ready,
 
-  // position 1 towards the spine
+  // operands at position 1, loads and writes at position 2, towards the spine
   output logic                             out_stream,
   output logic                             out_swap,
   output logic                             out_kind,
@@ -33,8 +33,7 @@ module twa_west
   output logic                             out_load_valid,
   output logic                             out_load_kind,
   output logic [8:0]                       out_load_sel,
-  output logic                             out_write_valid,
-  output logic [2:0]                       out_write_tile,
+  output logic [TILES-1:0]                 out_write_valid,
   output logic                             out_write_first,
   output logic                             out_write_close,
   output logic [4:0]                       out_write_row,
@@ -293,14 +292,36 @@ module twa_west
     end
   end
 
-  // write fields towards the spine
-  assign out_write_valid = w_proceed;
-  assign out_write_tile = w_tile;
-  assign out_write_first = w_new ? !w_continue : 1'b1;
-  assign out_write_close = w_new & w_continue & burst_full[w_tile] & (w_row == 5'd31);
-  assign out_write_row = w_row;
-  assign out_write_blk = w_blk;
-  assign out_write_data = w_data;
+  // Write output register
+  // Every write leaves the band from this register, so that the tiles of column 0 and
+  // the first spine stage see no burst logic in front of their inputs.
+  logic send_clock;
+
+  twa_clock_gate u_gate_send (
+    .clk         (clk),
+    .enable      (w_proceed | rst_wr),
+    .test_enable (scan_en),
+    .gclk        (send_clock)
+  );
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TILES; t++) begin
+      if (rst_wr) begin
+        out_write_valid[t] <= 1'b0;
+      end
+      else begin
+        out_write_valid[t] <= w_proceed & (w_tile == 3'(t));
+      end
+    end
+  end
+
+  always_ff @(posedge send_clock) begin
+    out_write_first <= w_new ? !w_continue : 1'b1;
+    out_write_close <= w_new & w_continue & burst_full[w_tile] & (w_row == 5'd31);
+    out_write_row <= w_row;
+    out_write_blk <= w_blk;
+    out_write_data <= w_data;
+  end
 
   // Loads
 
@@ -375,8 +396,10 @@ module twa_west
     if (proceed_load && !start_input) begin
       pending_next = 1'b1;
     end
+    // The load leaves the band a cycle after it starts, so the count runs one cycle past
+    // T_FILL to keep a held swap behind the complete shadow buffers.
     if (load_start) begin
-      fill_next = fill_time - 5'd1;
+      fill_next = fill_time;
       block_next = steps;
     end
     else begin
@@ -439,11 +462,6 @@ module twa_west
     end
   end
 
-  // the kind after this transfer's swap selects the routing
-  logic route_columns;
-
-  assign route_columns = in_swap ? (shadow_valid & shadow_kind) : (active_valid & active_kind);
-
   // Operand register state
 
   always_ff @(posedge clk) begin
@@ -457,34 +475,86 @@ module twa_west
     end
   end
 
+  // Operand control registers
+  // Each is loaded with what the transfer in the input register will send in the next
+  // cycle (stream, swap, and the kind after its swap, which selects the routing), so the
+  // operand control leaves the band straight from flip-flops at position 1.
+  logic       loads_free;
+  logic       next_swap;
+  logic       next_shadow_kind;
+  logic       next_active_valid;
+  logic       next_active_kind;
+  logic       stream_next;
+  logic       swap_next;
+  logic       route_next;
+  logic       send_stream;
+  logic       send_swap;
+  logic       send_route;
+
+  assign loads_free = (fill_next == 5'd0) & !pending_next;
+
+  assign stream_next = op_accept ? (op_stream & !(op_swap & !loads_free)) : (in_held & loads_free & in_stream);
+  assign swap_next = op_accept ? (op_swap & loads_free) : (in_held & loads_free);
+
+  assign next_swap = op_accept ? op_swap : in_swap;
+  assign next_shadow_kind = load_start ? start_kind : shadow_kind;
+  assign next_active_valid = (op_proceed & in_swap) ? shadow_valid : active_valid;
+  assign next_active_kind = (op_proceed & in_swap) ? shadow_kind : active_kind;
+  assign route_next = next_swap ? (shadow_next & next_shadow_kind) : (next_active_valid & next_active_kind);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      send_stream <= 1'b0;
+      send_swap <= 1'b0;
+      send_route <= 1'b0;
+    end
+    else begin
+      send_stream <= stream_next;
+      send_swap <= swap_next;
+      send_route <= route_next;
+    end
+  end
+
   // operand fields towards the spine
-  assign out_stream = op_proceed & in_stream;
-  assign out_swap = op_proceed & in_swap;
-  assign out_kind = route_columns;
+  assign out_stream = send_stream;
+  assign out_swap = send_swap;
+  assign out_kind = send_route;
   assign out_blocks[BLOCK_BITS-1:0] = in_data[BLOCK_BITS-1:0];
 
   for (genvar t = 1; t < TILES; t++) begin : g_route
-    assign out_blocks[t*BLOCK_BITS +: BLOCK_BITS] = route_columns ? in_data[t*BLOCK_BITS +: BLOCK_BITS]
-                                                                  : in_data[BLOCK_BITS-1:0];
+    assign out_blocks[t*BLOCK_BITS +: BLOCK_BITS] = send_route ? in_data[t*BLOCK_BITS +: BLOCK_BITS]
+                                                               : in_data[BLOCK_BITS-1:0];
   end
 
-  assign out_load_valid = load_start;
-  assign out_load_kind = start_kind;
-  assign out_load_sel = start_sel;
+  // Load output register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_load_valid <= 1'b0;
+    end
+    else begin
+      out_load_valid <= load_start;
+    end
+    if (load_start) begin
+      out_load_kind <= start_kind;
+      out_load_sel <= start_sel;
+    end
+  end
 
   // Ready and loaded outputs
-  // Only these three registers decode the pins, and only shallowly, to keep the input paths short.
+  // The pins reach these registers, and the operand control registers above, through a few
+  // gates only. What depends on the state alone is formed first, and the pins come last.
 
   logic op_is_load;
-  logic loads_free;
+  logic ready_base;
+  logic swap_waits;
   logic ready_next;
   logic loaded_state;
   logic loaded_next;
 
   assign op_is_load = op_load[0] ^ op_load[1];
-  assign loads_free = (fill_next == 5'd0) & !pending_next;
-
-  assign ready_next = !rst_stage & !(in_held & !loads_free) & !(op_valid & op_ready & op_swap & !loads_free);
+  assign ready_base = !rst_stage & !(in_held & !loads_free);
+  assign swap_waits = op_ready & !loads_free;
+  assign ready_next = ready_base & !(op_valid & op_swap & swap_waits);
 
   assign loaded_state = !rst_stage & shadow_next & (fill_next <= 5'd1) & !pending_next & !in_held;
   assign loaded_next = loaded_state & !(op_valid & op_ready & (op_swap | op_is_load));
