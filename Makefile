@@ -123,7 +123,7 @@ include tests/floorplan.mk
 
 # Checks run in continuous integration
 SIGNOFF_JOBS ?= 8
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 LEVELS := twa_tile twa_top
 
 .PHONY: ci check-tools function early regress $(addprefix function-,$(LEVELS)) $(addprefix early-,$(LEVELS))
