@@ -227,11 +227,103 @@ package twa_bench_pkg;
           shared = new(1000 + row);
           block = shared.weight_block(110, 140);
         end
+        // Every tile holds the same rows, the sign follows the row parity and rows
+        // 3, 7, 11 ... have a zero mantissa, so that the cancellation cases can
+        // build tile values that differ in a few low bits only.
+        8: begin
+          shared = new(2000 + row);
+          for (int k = 0; k < 32; k++) begin
+            block[8*k +: 8] = {row[0], 4'(shared.range(6, 9)), (row % 4 == 3) ? 3'd0 : 3'(shared.range(0, 7))};
+          end
+          block[263:256] = 8'd127;
+        end
         default: begin
         end
       endcase
       return block;
     endfunction
+
+    // gradient block of moderate spread, a quarter of the elements zero
+    function block_t gradient_block(int lo, int hi);
+      block_t block;
+      for (int k = 0; k < 32; k++) begin
+        block[8*k +: 8] = chance(25) ? 8'h00 : {coin(), 5'(range(lo, hi)), 2'(range(0, 3))};
+      end
+      block[263:256] = 8'd127;
+      return block;
+    endfunction
+
+    // negated gradient block with one or two elements changed, or none
+    function block_t near_negation(block_t block);
+      block_t result;
+      int changes;
+      result = block;
+      for (int k = 0; k < 32; k++) begin
+        result[8*k + 7] = ~block[8*k + 7];
+      end
+      changes = chance(10) ? 0 : (chance(80) ? 1 : 2);
+      for (int n = 0; n < changes; n++) begin
+        int position;
+        position = range(0, 31);
+        case (range(0, 2))
+          0: result[8*position +: 8] = {coin(), 5'(range(0, 16)), 2'(range(0, 3))};
+          1: result[8*position +: 2] = 2'(range(0, 3));
+          default: result[8*position +: 8] = {~block[8*position + 7], 5'(range(0, 4)), 2'(range(0, 3))};
+        endcase
+      end
+      return result;
+    endfunction
+
+    // finite gradient block with infinities of the given signs at the given rows
+    function block_t infinite_block(int rows [$], bit signs [$]);
+      block_t block;
+      block = gradient_block(10, 20);
+      foreach (rows[i]) begin
+        block[8*rows[i] +: 8] = {signs[i], 7'h7C};
+      end
+      return block;
+    endfunction
   endclass
+
+  // Normalization case of the reduction adder's near path for a + b: the lead
+  // position of the 25-bit difference (0..23) times 2, plus 1 when the seven bits
+  // below the lead are zero; 48 for exact cancellation, -1 for the far path.
+  function automatic int near_case(logic [31:0] a, logic [31:0] b);
+    logic [24:0] a_significand;
+    logic [24:0] b_significand;
+    logic [24:0] difference;
+    logic [24:0] below;
+    int lead;
+    if (a[31] == b[31] || a[30:23] == 8'hFF || b[30:23] == 8'hFF) begin
+      return -1;
+    end
+    a_significand = {1'b0, a[30:23] != 8'd0, a[22:0]};
+    b_significand = {1'b0, b[30:23] != 8'd0, b[22:0]};
+    if (a[30:23] == b[30:23]) begin
+      difference = (a_significand > b_significand) ? (a_significand - b_significand) << 1
+                                                   : (b_significand - a_significand) << 1;
+    end
+    else if (a[30:23] == b[30:23] + 8'd1) begin
+      difference = (a_significand << 1) - b_significand;
+    end
+    else if (b[30:23] == a[30:23] + 8'd1) begin
+      difference = (b_significand << 1) - a_significand;
+    end
+    else begin
+      return -1;
+    end
+    if (difference[24]) begin
+      return -1;
+    end
+    if (difference == 25'd0) begin
+      return 48;
+    end
+    lead = 23;
+    while (!difference[lead]) begin
+      lead--;
+    end
+    below = (difference & ((25'd1 << lead) - 25'd1)) >> ((lead > 7) ? lead - 7 : 0);
+    return 2 * lead + ((below == 25'd0) ? 1 : 0);
+  endfunction
 
 endpackage

@@ -690,7 +690,7 @@ module twa_top_tb;
     $display("FIGURE latency_forward_cycles %0d", latency_forward);
     $display("FIGURE latency_transposed_cycles %0d", latency_transposed);
     if (latency_forward != LAT || latency_transposed != LAT) begin
-      fail("latency figures differ from 22");
+      fail($sformatf("latency figures differ from %0d", LAT));
     end
   endtask
 
@@ -798,7 +798,7 @@ module twa_top_tb;
     special_content = 1;
     $display("writing special blocks");
     write_blocks(0, 6);
-    write_blocks(7, 7);
+    write_blocks(7, 8);
     write_blocks(15, 15);
     for (int blk = 0; blk <= 6; blk++) begin
       // row loads of every group
@@ -825,7 +825,190 @@ module twa_top_tb;
     stream_batch(4, 1, 0);
     load_and_swap(LOAD_COLUMNS, 9'h1FF);
     stream_batch(4, 1, 0);
+
+    // infinities and near cancellation over the tiles of block 8
+    for (int pick = 0; pick < 3; pick++) begin
+      load_and_swap(LOAD_COLUMNS, 9'((256 + pick * 13) / LANES));
+      infinity_batch();
+      cancel_batch();
+    end
+    near_report();
     drain();
+  endtask
+
+  // finite gradients in every tile
+  function automatic operand_t finite_operands();
+    operand_t value;
+    for (int t = 0; t < TILES; t++) begin
+      value[264*t +: 264] = rng.gradient_block(10, 20);
+    end
+    return value;
+  endfunction
+
+  // Block 8 weights take the sign of their row's parity, so an infinity at row
+  // k gives a product of sign s ^ k[0].
+  function automatic block_t infinity_of(bit product_sign, int row);
+    return rng.infinite_block('{row}, '{product_sign ^ row[0]});
+  endfunction
+
+  task automatic infinity_batch();
+    operand_t value;
+
+    // one infinite product, each gradient sign with each weight sign
+    for (int t = 0; t < TILES; t++) begin
+      for (int sign = 0; sign < 2; sign++) begin
+        for (int parity = 0; parity < 2; parity++) begin
+          int row;
+          row = 2 * rng.range(0, 15) + parity;
+          value = finite_operands();
+          value[264*t +: 264] = rng.infinite_block('{row}, '{bit'(sign)});
+          op_send(1, 0, LOAD_NONE, 0, value);
+        end
+      end
+    end
+
+    // infinite products in two tiles, of opposite or equal signs
+    for (int n = 0; n < 16; n++) begin
+      int first;
+      int second;
+      bit sign;
+      first = n % TILES;
+      second = (n < 8) ? (first + 4) % TILES : (first + 1 + n % 3) % TILES;
+      sign = rng.coin();
+      value = finite_operands();
+      value[264*first +: 264] = infinity_of(sign, rng.range(0, 31));
+      value[264*second +: 264] = infinity_of(n % 2 == 0 ? !sign : sign, rng.range(0, 31));
+      op_send(1, 0, LOAD_NONE, 0, value);
+    end
+
+    // two infinite products in one tile, of opposite or equal signs
+    for (int t = 0; t < TILES; t++) begin
+      for (int same = 0; same < 2; same++) begin
+        int first;
+        int second;
+        bit sign;
+        bit other;
+        first = rng.range(0, 31);
+        second = (first + rng.range(1, 31)) % 32;
+        sign = rng.coin();
+        other = same ? sign : !sign;
+        value = finite_operands();
+        value[264*t +: 264] = rng.infinite_block('{first, second}, '{sign ^ first[0], other ^ second[0]});
+        op_send(1, 0, LOAD_NONE, 0, value);
+      end
+    end
+  endtask
+
+  // Near-path cases of the reduction adders seen so far, by adder (pairs 0..3,
+  // second level 4..5, final sum 6), lane and case (see near_case).
+  bit near_seen [7][LANES][49];
+
+  function automatic int near_gain(operand_t value);
+    twa_load source;
+    fp32_t tile_value [TILES];
+    fp32_t pair [4];
+    int cases [7];
+    int gain;
+    source = model.buffer_load[model.select];
+    gain = 0;
+    for (int l = 0; l < LANES; l++) begin
+      for (int t = 0; t < TILES; t++) begin
+        tile_value[t] = source.empty[t][l] ? 32'h0 : lane_dot(source.data[t][l], value[264*t +: 264], 1);
+      end
+      for (int k = 0; k < 4; k++) begin
+        pair[k] = fadd(tile_value[k], tile_value[k+4]);
+        cases[k] = near_case(tile_value[k], tile_value[k+4]);
+      end
+      cases[4] = near_case(pair[0], pair[1]);
+      cases[5] = near_case(pair[2], pair[3]);
+      cases[6] = near_case(fadd(pair[0], pair[1]), fadd(pair[2], pair[3]));
+      for (int adder = 0; adder < 7; adder++) begin
+        if (cases[adder] >= 0 && !near_seen[adder][l][cases[adder]]) begin
+          near_seen[adder][l][cases[adder]] = 1;
+          gain++;
+        end
+      end
+    end
+    return gain;
+  endfunction
+
+  // Tile t + 4 (level 0), tile t + 1 (level 1) or tile 2 (level 2) nearly
+  // cancels its partner, and the unused tiles give zero.
+  function automatic operand_t cancel_operands(int level);
+    operand_t value;
+    block_t zero;
+    int low;
+    low = rng.chance(50) ? 14 : 19;
+    zero = '0;
+    zero[263:256] = 8'd127;
+    for (int t = 0; t < TILES; t++) begin
+      value[264*t +: 264] = zero;
+    end
+    case (level)
+      0: begin
+        for (int t = 0; t < 4; t++) begin
+          value[264*t +: 264] = rng.gradient_block(low, low + 2);
+          value[264*(t+4) +: 264] = rng.near_negation(value[264*t +: 264]);
+        end
+      end
+      1: begin
+        for (int t = 0; t < 4; t += 2) begin
+          value[264*t +: 264] = rng.gradient_block(low, low + 2);
+          value[264*(t+1) +: 264] = rng.near_negation(value[264*t +: 264]);
+        end
+      end
+      default: begin
+        value[0 +: 264] = rng.gradient_block(low, low + 2);
+        value[264*2 +: 264] = rng.near_negation(value[0 +: 264]);
+      end
+    endcase
+    return value;
+  endfunction
+
+  // Draw candidates and send those that reach a near-path case not seen yet.
+  task automatic cancel_batch();
+    for (int level = 0; level < 3; level++) begin
+      int misses;
+      int sent;
+      misses = 0;
+      sent = 0;
+      for (int n = 0; n < 4000 && misses < 600; n++) begin
+        operand_t value;
+        value = cancel_operands(level);
+        if (near_gain(value) > 0) begin
+          op_send(1, 0, LOAD_NONE, 0, value);
+          misses = 0;
+          sent++;
+        end
+        else begin
+          misses++;
+        end
+      end
+      $display("cancellation level %0d: %0d transfers", level, sent);
+    end
+  endtask
+
+  task automatic near_report();
+    string names [7] = '{"pair 0", "pair 1", "pair 2", "pair 3", "second 0", "second 1", "final"};
+    for (int adder = 0; adder < 7; adder++) begin
+      string text;
+      text = $sformatf("near path of %s:", names[adder]);
+      for (int l = 0; l < LANES; l++) begin
+        string missing;
+        int clean;
+        missing = "";
+        clean = 0;
+        for (int lead = 0; lead < 24; lead++) begin
+          if (!near_seen[adder][l][2*lead] && !near_seen[adder][l][2*lead+1]) begin
+            missing = {missing, $sformatf(" %0d", lead)};
+          end
+          clean += near_seen[adder][l][2*lead+1] ? 1 : 0;
+        end
+        text = {text, $sformatf(" lane %0d: clean %0d/24 exact %0d missing leads%s,", l, clean,
+                                near_seen[adder][l][48], missing == "" ? " none" : missing)};
+      end
+      $display("%s", text);
+    end
   endtask
 
   task automatic test_groups();
