@@ -131,7 +131,7 @@ run that covers it. Runs marked later are made on the routed netlists.
      - medium
      - An order-breaking write is held in the west band with ``wr_ready`` low until its tile's
        write engine is idle.
-     - Write-burst run, breaks after rows 0 and 8
+     - ``bursts`` (breaks after rows 0 and 8, a new row 0 right after row 8)
 
 The reviews also reworked these points and found them sound: the weight and scale memory maps and
 their bank use, write bursts at one row a cycle, the column-scale rule and the requantizer's range,

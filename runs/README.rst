@@ -1,0 +1,88 @@
+Runs
+====
+
+One row a run that decided something. Timing is setup at SS with 5% OCV and 25 ps of uncertainty;
+before the clock tree it uses ideal clocks, so hold, overflow and DRC are not measured yet (n/m).
+Each record named in the last column gives the paths, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 9 9 12 9 11 6 8 6 12 17
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - size-lanes
+     - 08e6c19
+     - tile
+     - synthesis
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - 21,214 / 35,738 / 51,973 cells at LANES 1 / 2 / 3
+     - `first-synthesis.rst <first-synthesis.rst>`_
+   * - place-1
+     - 136ca89
+     - tile
+     - placement
+     - +15.8
+     - 0
+     - n/m
+     - n/m
+     - n/m
+     - 151.2 x 146.88 um, 58%
+     - `first-placement.rst <first-placement.rst>`_
+   * - place-1
+     - 136ca89
+     - top
+     - placement
+     - -110.0
+     - -18,621
+     - n/m
+     - n/m
+     - n/m
+     - 719.2 x 374.2 um, 71%
+     - `first-placement.rst <first-placement.rst>`_
+   * - place-2
+     - bfe2987
+     - top
+     - placement
+     - -94.3
+     - -4,212
+     - n/m
+     - n/m
+     - n/m
+     - 45,506 cells
+     - `adder-rebalance.rst <adder-rebalance.rst>`_
+   * - place-3
+     - d7ee067
+     - tile
+     - placement
+     - +15.8
+     - 0
+     - n/m
+     - n/m
+     - n/m
+     - 35,738 cells, 58%
+     - `top-pins-and-pipeline.rst <top-pins-and-pipeline.rst>`_
+   * - place-3
+     - d7ee067
+     - top
+     - placement
+     - +34.2
+     - 0
+     - n/m
+     - n/m
+     - n/m
+     - 48,137 cells, 71%
+     - `top-pins-and-pipeline.rst <top-pins-and-pipeline.rst>`_
