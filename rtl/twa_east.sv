@@ -56,7 +56,7 @@ module twa_east
     localparam int FIRST = c + 12;
     localparam int DEPTH = LAST - FIRST + 1;
 
-    logic [COLUMN_BITS-1:0] delay [DEPTH];
+    logic [DEPTH-1:0][COLUMN_BITS-1:0] delay;
 
     for (genvar d = 0; d < DEPTH; d++) begin : g_delay
       localparam int P = FIRST + d;

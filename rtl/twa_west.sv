@@ -175,11 +175,11 @@ module twa_west
 
   // Burst tracking
 
-  logic [TILES-1:0] burst_open;
-  logic [TILES-1:0] burst_full;
-  logic [3:0]       burst_blk [TILES];
-  logic [4:0]       burst_next [TILES];
-  logic             any_open;
+  logic [TILES-1:0]      burst_open;
+  logic [TILES-1:0]      burst_full;
+  logic [TILES-1:0][3:0] burst_blk;
+  logic [TILES-1:0][4:0] burst_next;
+  logic                  any_open;
 
   assign any_open = |burst_open;
 
@@ -194,9 +194,9 @@ module twa_west
   assign w_break = w_new ? w_break_found : w_held;
 
   // drain counters of the tile write engines
-  logic [4:0]       drain [TILES];
-  logic [TILES-1:0] idle;
-  logic             all_idle;
+  logic [TILES-1:0][4:0] drain;
+  logic [TILES-1:0]      idle;
+  logic                  all_idle;
 
   always_comb begin
     for (int t = 0; t < TILES; t++) begin
