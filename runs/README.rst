@@ -86,3 +86,25 @@ Each record named in the last column gives the paths, the diagnosis and the fix.
      - n/m
      - 48,137 cells, 71%
      - `top-pins-and-pipeline.rst <top-pins-and-pipeline.rst>`_
+   * - mutants-3
+     - 1f73ff5
+     - top
+     - bench
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - 27 of 30 and 15 of 20 mutants caught
+     - `mutants-top-closed.rst <mutants-top-closed.rst>`_
+   * - ci-1
+     - 6986246
+     - both
+     - placement
+     - as place-3
+     - 0
+     - n/m
+     - n/m
+     - n/m
+     - clean clone, empty HOME: make ci passed in 21 min
+     - (CI trial; figures as place-3)
