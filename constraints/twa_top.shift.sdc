@@ -24,14 +24,14 @@ set_load 5 [all_outputs]
 # scan chains by clock
 set core_scan_inputs {}
 set core_scan_outputs {}
-for {set chain 0} {$chain < 71} {incr chain} {
+for {set chain 0} {$chain < 75} {incr chain} {
   lappend core_scan_inputs "scan_in\[$chain\]"
   lappend core_scan_outputs "scan_out\[$chain\]"
 }
 set core_scan_inputs [get_ports $core_scan_inputs]
 set core_scan_outputs [get_ports $core_scan_outputs]
-set apb_scan_input [get_ports {scan_in[71]}]
-set apb_scan_output [get_ports {scan_out[71]}]
+set apb_scan_input [get_ports {scan_in[75]}]
+set apb_scan_output [get_ports {scan_out[75]}]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

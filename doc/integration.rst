@@ -148,8 +148,8 @@ Every timing figure that rests on it is an estimate.
 Scan
 ====
 
-The top has 72 chains. Tile t uses ``scan_in[8t+7:8t]`` and ``scan_out[8t+7:8t]``, seven chains of
-the top's ``clk`` registers use bits 64 to 70, and the top's ``pclk`` registers use bit 71. Hold
+The top has 76 chains. Tile t uses ``scan_in[8t+7:8t]`` and ``scan_out[8t+7:8t]``, eleven chains
+of the top's ``clk`` registers use bits 64 to 74, and the top's ``pclk`` registers use bit 75. Hold
 ``scan_en`` at 0 in functional mode. In shift, run every clock at 10 ns with ``scan_en`` at 1. The
 scan flip-flops have only an inverted output, so a chain inverts its data at every stage, and
 your test program must allow for it. The chain lengths are filled in from the stitched netlists.

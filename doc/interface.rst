@@ -190,13 +190,13 @@ else before the register. The APB inputs are decoded by the slave's ``pclk`` log
      - Scan shift enable, held at 0 in functional mode
    * - ``scan_in``
      - in
-     - 72
+     - 76
      - shift
      - no
      - Chain inputs
    * - ``scan_out``
      - out
-     - 72
+     - 76
      - shift
      - no
      - Chain outputs

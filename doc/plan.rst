@@ -468,14 +468,16 @@ registered ``scan_en`` would be shifted through the chain that it controls. ``cl
    * - Tile t, chains 0 to 7
      - ``clk``
      - ``scan_in[8t+7:8t]``, ``scan_out[8t+7:8t]``
-   * - Top, 7 chains
+   * - Top, 11 chains
      - ``clk``
-     - ``scan_in[70:64]``, ``scan_out[70:64]``
+     - ``scan_in[74:64]``, ``scan_out[74:64]``
    * - Top, 1 chain
      - ``pclk``
-     - ``scan_in[71]``, ``scan_out[71]``
+     - ``scan_in[75]``, ``scan_out[75]``
 
-In the RTL, the tile ties its ``scan_out`` to 0, the top ties ``scan_out[71:64]`` to 0, and the
+The top's own ``clk`` registers (about 15,400 with the reduction's capture registers) need 11
+chains to stay within about 1,500 flip-flops a chain. In the RTL, the tile ties its ``scan_out``
+to 0, the top ties ``scan_out[75:64]`` to 0, and the
 tile scan ports connect straight through the top.
 
 

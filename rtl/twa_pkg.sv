@@ -26,7 +26,7 @@ package twa_pkg;
 
   // scan
   localparam int TILE_CHAINS = 8;
-  localparam int TOP_CHAINS = 8;
+  localparam int TOP_CHAINS = 12;
   localparam int SCAN_CHAINS = TILES * TILE_CHAINS + TOP_CHAINS;
 
   // load kinds

@@ -38,8 +38,8 @@ module twa_top
   output logic                          apb_pslverr,
 
   input  logic                          scan_en,
-  input  logic [71:0]                   scan_in,
-  output logic [71:0]                   scan_out
+  input  logic [SCAN_CHAINS-1:0]        scan_in,
+  output logic [SCAN_CHAINS-1:0]        scan_out
 );
 
   // West band
@@ -351,7 +351,7 @@ module twa_top
   );
 
   // top chains are stitched in the layout
-  assign scan_out[71:64] = 8'd0;
+  assign scan_out[SCAN_CHAINS-1:TILES*TILE_CHAINS] = '0;
 
   // Reduction and east band
   // Result timing comes from the tags in the east band, so the tiles' own

@@ -50,8 +50,8 @@ module twa_top_tb;
 
   // scan
   logic scan_en;
-  logic [71:0] scan_in;
-  wire [71:0] scan_out;
+  logic [twa_pkg::SCAN_CHAINS-1:0] scan_in;
+  wire [twa_pkg::SCAN_CHAINS-1:0] scan_out;
 
   twa_top dut (
     .clk(clk),

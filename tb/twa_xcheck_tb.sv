@@ -36,8 +36,8 @@ module twa_xcheck_tb;
   wire apb_pready;
   wire apb_pslverr;
   logic scan_en;
-  logic [71:0] scan_in;
-  wire [71:0] scan_out;
+  logic [twa_pkg::SCAN_CHAINS-1:0] scan_in;
+  wire [twa_pkg::SCAN_CHAINS-1:0] scan_out;
 
   twa_top dut (
     .clk(clk),
