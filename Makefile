@@ -21,9 +21,11 @@ COMMON := $(TECH_DIR)/tech.tcl $(FLOW_DIR)/lib/common.tcl
 
 export TECH_DIR FLOW_DIR
 
-.PHONY: all tech place views images \
-  tile-synth tile-floorplan tile-scan tile-place tile-views tile-image \
-  top-synth top-floorplan top-scan top-place top-image clean-tile clean-top
+.PHONY: all tech place route views images \
+  tile-synth tile-floorplan tile-scan tile-stitch tile-place tile-cts tile-grt tile-route tile-final \
+  tile-gds tile-views tile-image \
+  top-synth top-floorplan top-scan top-stitch top-place top-cts top-grt top-route top-final \
+  top-gds top-image clean-tile clean-top
 
 all: place
 
@@ -31,15 +33,28 @@ tech: $(TECH_DIR)/tech.tcl
 tile-synth: $(TILE)/synth.v
 tile-floorplan: $(TILE)/floorplan.odb
 tile-scan: $(TILE)/scan.odb
+tile-stitch: $(TILE)/stitch.odb
 tile-place: $(TILE)/place.def
+tile-cts: $(TILE)/cts.odb
+tile-grt: $(TILE)/grt.odb
+tile-route: $(TILE)/route.odb
+tile-final: $(TILE)/final.def
+tile-gds: $(TILE)/final.gds
 tile-views: $(TILE_VIEWS)
 tile-image: $(TILE)/reports/place.png
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-scan: $(TOP)/scan.odb
+top-stitch: $(TOP)/stitch.odb
 top-place: $(TOP)/place.def
+top-cts: $(TOP)/cts.odb
+top-grt: $(TOP)/grt.odb
+top-route: $(TOP)/route.odb
+top-final: $(TOP)/final.def
+top-gds: $(TOP)/final.gds
 top-image: $(TOP)/reports/place.png
 place: tile-place top-place
+route: tile-gds tile-views top-gds
 views: tile-views
 images: tile-image top-image
 
@@ -85,15 +100,54 @@ $(BUILD)/%/scan.odb: $(BUILD)/%/floorplan.odb $(COMMON) $(FLOW_DIR)/stages/scan.
 	$(call run_stage,$*,none,scan)
 	@grep '^scan:' $(BUILD)/$*/scan.log
 
-$(TILE)/place.odb $(TILE)/place.def &: $(TILE)/scan.odb $(TILE_SDC) $(COMMON) $(FLOW_DIR)/stages/place.tcl \
-  $(FLOW_DIR)/twa_tile/clock.tcl $(FLOW_DIR)/twa_tile/eco.tcl $(FLOW_DIR)/twa_tile/setup.tcl
-	$(call run_stage,twa_tile,$(TILE_SDC),place)
-	@grep -E '^(global_place|place):' $(TILE)/place.log
+# Chains are stitched by location after a first global placement.
+# A change of constraints reruns each level from its floorplan.
+SDC_twa_tile := $(TILE_SDC)
+SDC_twa_top := $(TOP_SDC)
 
-$(TOP)/place.odb $(TOP)/place.def &: $(TOP)/scan.odb $(TOP_SDC) $(COMMON) $(FLOW_DIR)/stages/place.tcl \
-  $(FLOW_DIR)/twa_top/clock.tcl $(FLOW_DIR)/twa_top/eco.tcl $(FLOW_DIR)/twa_top/setup.tcl
-	$(call run_stage,twa_top,$(TOP_SDC),place)
-	@grep -E '^(global_place|place):' $(TOP)/place.log
+$(BUILD)/%/stitch.odb: $(BUILD)/%/scan.odb $(COMMON) $(FLOW_DIR)/stages/stitch.tcl $(FLOW_DIR)/lib/scan.tcl \
+  $(FLOW_DIR)/%/clock.tcl $(FLOW_DIR)/%/setup.tcl
+	$(call run_stage,$*,$(SDC_$*),stitch)
+	@grep -E '^(scan|global_place):' $(BUILD)/$*/stitch.log
+
+$(BUILD)/%/place.odb $(BUILD)/%/place.def &: $(BUILD)/%/stitch.odb $(COMMON) $(FLOW_DIR)/stages/place.tcl \
+  $(FLOW_DIR)/%/clock.tcl $(FLOW_DIR)/%/eco.tcl $(FLOW_DIR)/%/setup.tcl
+	$(call run_stage,$*,$(SDC_$*),place)
+	@grep -E '^place:' $(BUILD)/$*/place.log
+
+# Clock tree, routing and the final database
+$(BUILD)/%/cts.odb: $(BUILD)/%/place.odb $(COMMON) $(FLOW_DIR)/stages/cts.tcl $(FLOW_DIR)/lib/clock.tcl \
+  $(FLOW_DIR)/%/clock.tcl $(FLOW_DIR)/%/setup.tcl
+	$(call run_stage,$*,$(SDC_$*),cts)
+	@grep -E '^(tree|cts):' $(BUILD)/$*/cts.log
+
+$(BUILD)/%/grt.odb: $(BUILD)/%/cts.odb $(COMMON) $(FLOW_DIR)/stages/grt.tcl $(FLOW_DIR)/%/clock.tcl \
+  $(FLOW_DIR)/%/setup.tcl
+	$(call run_stage,$*,$(SDC_$*),grt)
+	@grep -E '^(global_route|grt):' $(BUILD)/$*/grt.log
+
+$(BUILD)/%/route.odb: $(BUILD)/%/grt.odb $(COMMON) $(FLOW_DIR)/stages/route.tcl $(FLOW_DIR)/%/clock.tcl \
+  $(FLOW_DIR)/%/setup.tcl
+	$(call run_stage,$*,$(SDC_$*),route)
+	@grep -E '^route:' $(BUILD)/$*/route.log
+
+$(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v &: $(BUILD)/%/route.odb $(COMMON) \
+  $(FLOW_DIR)/stages/final.tcl
+	$(call run_stage,$*,none,final)
+	@grep -E '^final:' $(BUILD)/$*/final.log
+
+# GDS merge, the tile's own GDS inside the top's
+merge_gds = klayout -zz -r $(FLOW_DIR)/stages/gds.py -rd tech=$(TECH_DIR)/tech.tcl \
+  -rd def_file=$(1)/final.def -rd out=$(1)/final.gds -rd block_lefs="$(2)" -rd block_gds="$(3)" \
+  > $(1)/gds.log 2>&1 || (tail -20 $(1)/gds.log; exit 1)
+
+$(TILE)/final.gds: $(TILE)/final.def $(FLOW_DIR)/stages/gds.py
+	$(call merge_gds,$(TILE))
+	@tail -3 $(TILE)/gds.log
+
+$(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds $(TILE)/views/twa_tile.lef $(FLOW_DIR)/stages/gds.py
+	$(call merge_gds,$(TOP),$(TILE)/views/twa_tile.lef,$(TILE)/final.gds)
+	@tail -3 $(TOP)/gds.log
 
 # Tile views for the top, one corner a session
 # The constraints lose set_driving_cell, which would count the clock port's
@@ -102,7 +156,7 @@ $(TILE)/views/views.sdc: $(TILE_SDC)
 	@mkdir -p $(@D)
 	grep -v '^\s*set_driving_cell' $< > $@
 
-$(TILE)/views/twa_tile_%.lib: $(TILE)/place.odb $(TILE)/views/views.sdc $(COMMON) $(FLOW_DIR)/stages/views.tcl
+$(TILE)/views/twa_tile_%.lib: $(TILE)/final.odb $(TILE)/views/views.sdc $(COMMON) $(FLOW_DIR)/stages/views.tcl
 	CORNER=$* $(call run_stage,twa_tile,$(TILE)/views/views.sdc,views,views_$*)
 
 $(TILE)/views/twa_tile.lef: $(TILE)/views/twa_tile_SS.lib
@@ -167,3 +221,12 @@ $(BUILD)/lanes/%/synth.v: $(TILE_RTL) $(TILE_SDC) tools/synth.tcl $(TECH_DIR)/te
 	printf '%s\n' $(abspath $(@D)/lanes.svh $(TILE_RTL)) > $(@D)/files.f
 	$(call synthesize,twa_tile,$(@D)/files.f,$(TILE_SDC),$(@D)) > $(@D)/synth.log 2>&1 \
 	  || (tail -40 $(@D)/synth.log; exit 1)
+
+# Picture of the placed top for the README
+# doc/images/twa_top_place.png is generated by this target and committed.
+.PHONY: readme-image
+readme-image: $(TOP)/place.def $(FLOW_DIR)/stages/image.tcl
+	@mkdir -p doc/images
+	LEVEL=twa_top BUILD_DIR=$(TOP) BLOCK_VIEWS=$(TILE)/views IMAGE_FILE=doc/images/twa_top_place.png \
+	  IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen openroad -exit $(FLOW_DIR)/stages/image.tcl \
+	  > $(TOP)/readme_image.log 2>&1 || (tail -20 $(TOP)/readme_image.log; exit 1)

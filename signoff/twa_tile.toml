@@ -4,7 +4,7 @@ design = "designs/twa_tile.json"
 
 [files]
 synth = "build/twa_tile/synth.v"
-def = "build/twa_tile/place.def"
+def = "build/twa_tile/final.def"
 gds = "build/twa_tile/final.gds"
 
 # modes

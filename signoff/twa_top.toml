@@ -4,7 +4,7 @@ design = "designs/twa_top.json"
 
 [files]
 synth = "build/twa_top/synth.v"
-def = "build/twa_top/place.def"
+def = "build/twa_top/final.def"
 gds = "build/twa_top/final.gds"
 
 # modes

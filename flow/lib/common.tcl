@@ -1,6 +1,7 @@
 # Shared layout procedures
 
 source [file join $::env(TECH_DIR) tech.tcl]
+set rcx_rules [file join [file dirname $rc_file] rcx_patterns.rules]
 set stage_start [clock milliseconds]
 
 proc stage_path {name} {
@@ -28,6 +29,24 @@ proc read_views {corner} {
   }
 }
 
+# Read views with a slow and a fast corner
+# Repair after the tree and the slack reports need both: setup binds at SS and
+# hold at FF.
+proc read_corner_views {corners} {
+  global tech_lef cell_lefs macro_lefs macro_libs block_lefs block_libs
+  define_corners {*}$corners
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs $block_lefs] {
+    read_lef $lef
+  }
+  foreach corner $corners {
+    global cell_libs_$corner
+    foreach lib [concat [set cell_libs_$corner] $macro_libs [dict get $block_libs $corner]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
 # Load the constraints and the wire model
 proc read_timing {sdc} {
   global rc_file dont_use_cells
@@ -49,6 +68,49 @@ proc report_setup {prefix} {
   tee -quiet -file [report_path $prefix.area.txt] {report_design_area}
   tee -quiet -append -file [report_path $prefix.area.txt] {report_cell_usage -verbose}
   puts [format "%s: worst slack %.1f, tns %.1f" $prefix [worst_slack -max] [total_negative_slack -max]]
+}
+
+# Buffer the inputs that meet logic
+# Every port that switches needs a buffer of its own. Inputs into registers,
+# buffers, clock gates and blocks have one already.
+proc buffer_logic_inputs {buffer_cell} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {[$term getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set logic 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$master isBlock] && ![regexp {^(SDFH|DFF|BUF|ICG)} [$master getName]]} {
+        set logic 1
+      }
+    }
+    if {$logic} {
+      insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] \
+        -buffer_name input_buffer_$count -net_name input_buffer_$count
+      incr count
+    }
+  }
+  puts "place: $count inputs buffered"
+}
+
+# Write setup and hold slack at each loaded corner
+# One line a check and corner, in ps, for scripts that compare stages.
+proc report_slack {stage corners} {
+  set file [open [report_path $stage.slack.txt] w]
+  puts $file "stage\tcorner\tcheck\tworst_ps\ttns_ps"
+  foreach corner $corners {
+    foreach {check side} {setup max hold min} {
+      set worst [worst_slack -$side -corner $corner]
+      set tns [total_negative_slack -$side -corner $corner]
+      puts $file [format "%s\t%s\t%s\t%.1f\t%.1f" $stage $corner $check $worst $tns]
+      puts [format "%s: %s %s worst slack %.1f, tns %.1f" $stage $corner $check $worst $tns]
+    }
+  }
+  close $file
 }
 
 # Record the wall time of a stage

@@ -16,7 +16,15 @@ set view {
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Misc/Detailed view" visible true
-  save_image -width 2000 $::image_file
+  save_image -width $::image_width $::image_file
 }
-set image_file [report_path place.png]
+
+# A smaller copy serves the README
+if {[info exists ::env(IMAGE_FILE)]} {
+  set image_file [file normalize $::env(IMAGE_FILE)]
+  set image_width $::env(IMAGE_WIDTH)
+} else {
+  set image_file [report_path place.png]
+  set image_width 2000
+}
 gui::show $view false

@@ -26,5 +26,24 @@ set derate_early 0.95
 set derate_late 1.05
 
 # Repair after placement
+set port_buffer BUFx4_ASAP7_75t_R
 set setup_margin 0
 set max_utilization 85
+
+# Scan chains by clock, flip-flops ordered in bands of eight rows
+set scan_chains {clk {0 1 2 3 4 5 6 7}}
+set scan_band 2.16
+set scan_pin_layer ""
+
+# Corners loaded for repair and slack reports
+set timing_corners {SS FF}
+
+# Clock tree and repair after it
+set tree_detached_masters {fakeram_256x128 fakeram7_256x32}
+set macro_clock_buffer BUFx12f_ASAP7_75t_R
+set tree_max_skew 25
+set hold_margin 10
+
+# Routing
+set route_bottom_layer M2
+set route_top_layer M6

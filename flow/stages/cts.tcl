@@ -1,0 +1,44 @@
+# Clock tree stage
+
+source [file join $::env(FLOW_DIR) lib common.tcl]
+source [file join $::env(FLOW_DIR) lib clock.tcl]
+source [file join $::env(FLOW_DIR) $::env(LEVEL) setup.tcl]
+
+read_corner_views $timing_corners
+read_db [stage_path place.odb]
+read_timing $::env(SDC)
+source [file join $::env(FLOW_DIR) $::env(LEVEL) clock.tcl]
+estimate_parasitics -placement
+
+# Build the tree without the SRAMs
+set detached [detach_clock_pins $tree_detached_masters]
+clock_tree_synthesis -max_skew $tree_max_skew -apply_ndr none
+attach_to_register_tree $detached $macro_clock_buffer
+detailed_placement
+
+# Read the constraints again against the tree
+# The port delays then count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_timing $::env(SDC)
+source [file join $::env(FLOW_DIR) $::env(LEVEL) clock.tcl]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_tree tree $timing_corners
+report_slack tree $timing_corners
+
+# Repair hold, setup and hold again, at both corners
+# Setup repair is taken back where it costs hold slack, so hold is mended
+# first: at the top that took the worst setup slack on global routes from
+# -245 to -114 ps.
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+detailed_placement
+estimate_parasitics -placement
+check_placement -verbose
+report_clock_tree cts $timing_corners
+report_setup cts
+report_slack cts $timing_corners
+
+write_db [stage_path cts.odb]
+finish_stage cts

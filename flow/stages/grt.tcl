@@ -1,0 +1,33 @@
+# Global routing stage
+
+source [file join $::env(FLOW_DIR) lib common.tcl]
+source [file join $::env(FLOW_DIR) $::env(LEVEL) setup.tcl]
+
+read_corner_views $timing_corners
+read_db [stage_path cts.odb]
+set ::clock_tree_built 1
+read_timing $::env(SDC)
+source [file join $::env(FLOW_DIR) $::env(LEVEL) clock.tcl]
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Route on the gcell grid
+# Without -allow_congestion the stage stops on overflow, before detailed routing.
+global_route -congestion_report_file [report_path congestion.rpt] -verbose
+estimate_parasitics -global_routing
+report_slack global_route $timing_corners
+
+# Repair hold, setup and hold again on the routes, and route the changes
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+detailed_placement
+global_route -end_incremental -congestion_report_file [report_path congestion_repair.rpt]
+estimate_parasitics -global_routing
+check_placement -verbose
+report_setup grt
+report_slack grt $timing_corners
+
+write_db [stage_path grt.odb]
+finish_stage grt
