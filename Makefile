@@ -230,3 +230,15 @@ readme-image: $(TOP)/place.def $(FLOW_DIR)/stages/image.tcl
 	LEVEL=twa_top BUILD_DIR=$(TOP) BLOCK_VIEWS=$(TILE)/views IMAGE_FILE=doc/images/twa_top_place.png \
 	  IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen openroad -exit $(FLOW_DIR)/stages/image.tcl \
 	  > $(TOP)/readme_image.log 2>&1 || (tail -20 $(TOP)/readme_image.log; exit 1)
+
+# Setup margins after placement, tree, global route and extraction
+.PHONY: margins margins-bad
+margins:
+	@status=0; for level in $(LEVELS); do \
+	  tclsh scripts/stage_margins.tcl $(BUILD)/$$level/reports $$level || status=1; done; exit $$status
+
+# The check must fail on a report it cannot read.
+margins-bad:
+	@if tclsh scripts/stage_margins.tcl tests/cases/margins_bad bad; then \
+	  echo "margins-bad: the bad reports passed"; exit 1; fi
+	@echo "margins-bad: failed as expected"
