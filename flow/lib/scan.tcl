@@ -188,7 +188,9 @@ proc stitch_domain {block clock ports band pin_layer report} {
 proc place_chain_pins {block index chain layer} {
   set first_x [lindex [flop_location [lindex $chain 0]] 0]
   lassign [flop_location [lindex $chain end]] last_x last_y
+  set first_x [free_south_slot $block $layer $first_x]
   place_pin -pin_name "scan_in\[$index\]" -layer $layer -location [list $first_x 0] -force_to_die_boundary
+  set last_x [free_south_slot $block $layer $last_x]
   place_pin -pin_name "scan_out\[$index\]" -layer $layer -location [list $last_x 0] -force_to_die_boundary
   set output [[$block findBTerm "scan_out\[$index\]"] getNet]
   foreach iterm [$output getITerms] {
@@ -291,4 +293,41 @@ proc stitch_scan_chains {chains band pin_layer report_file} {
     error "scan: $stitched of $flops flip-flops on chains"
   }
   puts "scan: $stitched flip-flops on [llength [concat {*}[dict values $chains]]] chains"
+}
+
+# Find the nearest place on the south edge that no pin of the layer takes
+# A scan pin dropped under its flop can land on an APB pin, which stops global
+# routing (GRT-0080). Slots are two tracks apart, like the floorplan's pins.
+proc free_south_slot {block layer x} {
+  set layer_object [[ord::get_db_tech] findLayer $layer]
+  set pitch [expr {2 * [ord::dbu_to_microns [$layer_object getPitch]]}]
+  set taken {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      if {[$bpin getPlacementStatus] eq "NONE"} {
+        continue
+      }
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq $layer && [$box yMin] <= 0} {
+          lappend taken [ord::dbu_to_microns [$box xCenter]]
+        }
+      }
+    }
+  }
+  set base [expr {round($x / $pitch) * $pitch}]
+  for {set step 0} {$step < 1000} {incr step} {
+    foreach candidate [list [expr {$base + $step * $pitch}] [expr {$base - $step * $pitch}]] {
+      set clear 1
+      foreach other $taken {
+        if {abs($other - $candidate) < 1.5 * $pitch} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return $candidate
+      }
+    }
+  }
+  error "scan: no free pin slot on $layer near $x"
 }
