@@ -29,6 +29,9 @@ export TECH_DIR FLOW_DIR
 
 all: place
 
+# Keep every stage's database, so that a change reruns only the stages behind it
+.SECONDARY:
+
 tech: $(TECH_DIR)/tech.tcl
 tile-synth: $(TILE)/synth.v
 tile-floorplan: $(TILE)/floorplan.odb
