@@ -31,7 +31,7 @@ report_slack tree $timing_corners
 # first: at the top that took the worst setup slack on global routes from
 # -245 to -114 ps.
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+repair_timing -setup -setup_margin [dict get $setup_margins cts] -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
 estimate_parasitics -placement

@@ -20,7 +20,7 @@ report_slack global_route $timing_corners
 # Repair hold, setup and hold again on the routes, and route the changes
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+repair_timing -setup -setup_margin [dict get $setup_margins grt] -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_path congestion_repair.rpt]

@@ -34,7 +34,7 @@ set derate_late 1.05
 
 # Repair after placement
 set port_buffer BUFx4_ASAP7_75t_R
-set setup_margin 0
+set setup_margins {place 60 cts 35 grt 15}
 set max_utilization 85
 
 # Scan chains by clock, flip-flops ordered in bands of eight rows
