@@ -192,8 +192,14 @@ module twa_fadd (
   assign a_not_less = equal_sums[24];
   assign equal_difference = a_not_less ? equal_sums[23:0] : ~equal_sums[49:26];
   // Both differences are built from the inputs, and the exponent check only picks one.
-  assign near_a_ahead = {a_significand, 1'b0} + {1'b1, ~b_significand} + 25'd1;
-  assign near_b_ahead = {b_significand, 1'b0} + {1'b1, ~a_significand} + 25'd1;
+  // Written as compound sums, so that synthesis cannot share one adder behind the choice.
+  logic [51:0] a_ahead_sums;
+  logic [51:0] b_ahead_sums;
+
+  assign a_ahead_sums = add_compound({a_significand, 1'b0}, {1'b1, ~b_significand});
+  assign b_ahead_sums = add_compound({b_significand, 1'b0}, {1'b1, ~a_significand});
+  assign near_a_ahead = a_ahead_sums[24:0];
+  assign near_b_ahead = b_ahead_sums[24:0];
 
   always_comb begin
     near_flip = 1'b0;

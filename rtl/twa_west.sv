@@ -125,9 +125,12 @@ module twa_west
 
   assign op_accept = op_valid & op_ready;
 
+  // The gate opens on op_ready alone, because op_valid arrives too late for the gate's
+  // early clock. A cycle with op_ready high never holds a transfer in the register, so a
+  // capture without op_valid overwrites nothing that is still needed.
   twa_clock_gate u_gate_operand (
     .clk         (clk),
-    .enable      (op_accept | rst),
+    .enable      (op_ready | rst),
     .test_enable (scan_en),
     .gclk        (operand_clock)
   );
@@ -154,9 +157,11 @@ module twa_west
 
   assign wr_accept = wr_valid & wr_ready;
 
+  // Opened by wr_ready alone, as the operand register is by op_ready. A write held for an
+  // order break keeps wr_ready low until it leaves the register.
   twa_clock_gate u_gate_write (
     .clk         (clk),
-    .enable      (wr_accept | rst_wr),
+    .enable      (wr_ready | rst_wr),
     .test_enable (scan_en),
     .gclk        (write_clock)
   );
@@ -297,9 +302,10 @@ module twa_west
   // the first spine stage see no burst logic in front of their inputs.
   logic send_clock;
 
+  // A held write is taken early and again when it proceeds, with the same values.
   twa_clock_gate u_gate_send (
     .clk         (clk),
-    .enable      (w_proceed | rst_wr),
+    .enable      (w_valid | rst_wr),
     .test_enable (scan_en),
     .gclk        (send_clock)
   );
@@ -629,6 +635,16 @@ module twa_west
   assign write_next = write_accept ? write_taken : write_idle;
 
   logic loaded_before;
+
+  // The input registers' clock gates rely on these two rules
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(op_ready & in_held));
+    end
+    if (!rst_wr) begin
+      assert (!(wr_ready & w_valid & !w_proceed));
+    end
+  end
 
   always_ff @(posedge clk) begin
     op_ready <= ready_next;
