@@ -47,8 +47,8 @@ foreach group [list $reset_inputs $operand_inputs $load_inputs $write_inputs] {
 set_output_delay {*}$core -max 300 $result_outputs
 set_output_delay {*}$core -min 0 $result_outputs
 
-# The scan pins pass through the top without a register: 300 ps at the top's south-edge pins plus up
-# to 150 ps of top wiring to the tile.
+# The scan pins reach the tile across the top without a register. They are quiet in this mode, and
+# 450 ps leaves the rest of the cycle to the top's wiring.
 set_input_delay {*}$core -max 450 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 450 [get_ports {scan_out[*]}]
