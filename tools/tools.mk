@@ -22,3 +22,8 @@ TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
 # $(FOURSTATE_SIM) -f LIST --top TOP
 FOURSTATE_SIM ?= poppy sim --threads 4
 export FOURSTATE_SIM
+
+# Gate-level simulation of a routed netlist from X, with the cells' timing off:
+# called as $(GATE_SIM) -f LIST --top TOP
+GATE_SIM ?= poppy sim --threads 3 --build-threads 3 -nospecify
+export GATE_SIM
