@@ -245,3 +245,4 @@ margins-bad:
 	@if tclsh scripts/stage_margins.tcl tests/cases/margins_bad bad; then \
 	  echo "margins-bad: the bad reports passed"; exit 1; fi
 	@echo "margins-bad: failed as expected"
+include tests/scan.mk
