@@ -246,3 +246,4 @@ margins-bad:
 	  echo "margins-bad: the bad reports passed"; exit 1; fi
 	@echo "margins-bad: failed as expected"
 include tests/scan.mk
+include tests/checks.mk
