@@ -247,3 +247,4 @@ margins-bad:
 	@echo "margins-bad: failed as expected"
 include tests/scan.mk
 include tests/checks.mk
+include tests/xcheck.mk
