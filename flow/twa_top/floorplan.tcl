@@ -187,6 +187,24 @@ set east_left [expr {$core_right - $east_band}]
 guide_instances $block result_registers [list $east_left $spine_bottom $core_right $spine_top] \
   [matching_instances $block {^u_east\.(res_data|res_valid|res_kind|u_gate_output)}]
 
+# Keep each spine stage at the west side of its column
+# Stage s registers feed the next stage and tile s, whose pins face the spine.
+# Left free, the global placer drew whole stages a column or two to the west,
+# and the wires from them to the tiles took over 400 ps after global routing.
+# Each slice ends where the adder regions of columns 1 and 3 begin.
+set stage_pattern {^u_spine\.((north|south|write_\w+|stream|swap|load_\w+)\[(\d)\]|g_stage\[(\d)\]\.)}
+set stage_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp $stage_pattern [plain_name $inst] -> - - register_stage gate_stage]} {
+    dict lappend stage_cells "$register_stage$gate_stage" $inst
+  }
+}
+foreach stage [lsort [dict keys $stage_cells]] {
+  set left [expr {$core_margin + $west_band + $stage * ($tile_width + $tile_channel)}]
+  guide_instances $block spine_stage_$stage [list $left $spine_bottom [expr {$left + $stage_width}] $spine_top] \
+    [dict get $stage_cells $stage]
+}
+
 # Keep the west band's handshake logic beside its pins
 # The ready and loaded registers and all the state and logic in front of them
 # take the handshake pins, whose input delays are large. The data registers
@@ -196,6 +214,30 @@ set handshake [matching_instances $block {^u_west\.(wr_ready|op_ready|op_loaded)
 guide_instances $block west_control [list $core_margin [expr {$spine_middle - $control_height / 2}] \
   [expr {$core_margin + $control_width}] [expr {$spine_middle + $control_height / 2}]] \
   [fanin_cone $handshake u_west.*]
+
+# Keep the input registers of the operand bus and the write port in the west band
+# Left free, write registers stood up to 140 um from their pins, and with the
+# hold buffers that the pins' zero minimum delay calls for, their paths missed
+# setup after global routing. They take the band above and below the control
+# logic, beside their pins.
+set west_low [expr {$spine_middle - $west_pin_span / 2}]
+set west_high [expr {$spine_middle + $west_pin_span / 2}]
+set west_end [expr {$core_margin + $west_band}]
+set inputs [matching_instances $block {^u_west\.(in_(data|stream|swap|load|sel)|w_(data|tile|row|blk))\[?.*\$_}]
+set region [odb::dbRegion_create $block west_inputs]
+foreach box [list [list $core_margin $west_low $west_end [expr {$spine_middle - $control_height / 2}]] \
+  [list $core_margin [expr {$spine_middle + $control_height / 2}] $west_end $west_high]] {
+  odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
+}
+set group [odb::dbGroup_create $region west_inputs]
+set count 0
+foreach inst $inputs {
+  if {[$inst getGroup] eq "NULL"} {
+    $group addInst $inst
+    incr count
+  }
+}
+puts "floorplan: $count cells in west_inputs"
 
 # Insert taps and end caps, cutting rows around the tiles
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
@@ -208,8 +250,6 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # the spine in bit order, and APB, scan, clocks and resets on the south edge.
 # The APB pins stand under the west band, which holds the core registers that
 # the APB reads, so the crossing and the counters stay in the band.
-set west_low [expr {$spine_middle - $west_pin_span / 2}]
-set west_high [expr {$spine_middle + $west_pin_span / 2}]
 set control_low [expr {$spine_middle - $control_pin_span / 2}]
 set control_high [expr {$spine_middle + $control_pin_span / 2}]
 place_pin -pin_name clk -layer M5 -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
@@ -235,7 +275,6 @@ set_io_pin_constraint -pin_names [get_ports $south_ports] -region left:$west_low
 set result_ports [get_ports [concat res_valid res_kind [bus_ports res_data 0 [expr {$result_bits - 1}]]]]
 set_io_pin_constraint -pin_names $result_ports -region right:$spine_bottom-$spine_top
 set_io_pin_constraint -pin_names $result_ports -group -order
-set west_end [expr {$core_margin + $west_band}]
 set_io_pin_constraint -pin_names [get_ports {apb_* pclk presetn rst_n}] -region bottom:$core_margin-$west_end
 set_io_pin_constraint -pin_names [get_ports {scan_*}] -region bottom:*
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -exclude top:*

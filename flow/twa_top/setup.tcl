@@ -14,13 +14,16 @@ foreach corner {SS TT FF} {
 set core_margin 2.16
 set west_band 40.0
 set east_band 40.0
-set spine_height 70.0
+# The spine's west end carries the densest wiring. At 70 um, 6.9% of the die
+# was over what detailed routing can fill after global routing; at 90, 2.6%.
+set spine_height 90.0
 set tile_channel 10.0
 set edge_gap 3.0
 set macro_halo 1.0
 set west_pin_span 170.0
 set control_pin_span 4.0
 set pair_width 30.0
+set stage_width 30.0
 set control_width 80.0
 set control_height 40.0
 set signal_layers M2-M7
