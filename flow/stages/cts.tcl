@@ -12,7 +12,11 @@ estimate_parasitics -placement
 
 # Build the tree without the SRAMs
 set detached [detach_clock_pins $tree_detached_masters]
-clock_tree_synthesis -max_skew $tree_max_skew -apply_ndr none
+set tree_options [list -max_skew $tree_max_skew -apply_ndr none]
+if {[info exists tree_max_sink_slew]} {
+  lappend tree_options -max_sink_slew $tree_max_sink_slew
+}
+clock_tree_synthesis {*}$tree_options
 attach_to_register_tree $detached $macro_clock_buffer
 detailed_placement
 

@@ -53,7 +53,11 @@ set timing_corners {SS FF}
 # Clock tree and repair after it
 set tree_detached_masters {}
 set macro_clock_buffer BUFx12f_ASAP7_75t_R
-set tree_max_skew 25
+# The tree builder keeps about 90 ps of its skew limit back for legalizing and
+# routing. Under 25 ps it had no room left and built a tree of 390 to 850 ps;
+# at 60 ps the tree took 310 to 730 ps, with 20 ps less skew.
+set tree_max_skew 60
+set tree_max_sink_slew 50
 set hold_margin 10
 
 # Routing
