@@ -11,8 +11,11 @@ source [file join $::env(FLOW_DIR) $::env(LEVEL) clock.tcl]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Route on the gcell grid
+# Route on the gcell grid, leaving the detailed router its share of tracks
 # Without -allow_congestion the stage stops on overflow, before detailed routing.
+if {[info exists route_layer_adjustment]} {
+  set_global_routing_layer_adjustment $route_bottom_layer-$route_top_layer $route_layer_adjustment
+}
 global_route -congestion_report_file [report_path congestion.rpt] -verbose
 estimate_parasitics -global_routing
 report_slack global_route $timing_corners

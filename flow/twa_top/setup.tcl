@@ -61,5 +61,8 @@ set tree_max_sink_slew 50
 set hold_margin 10
 
 # Routing
+# The spine is crowded where it meets the tiles' pins: global routes that
+# filled every track left over 20,000 violations to the detailed router.
+set route_layer_adjustment 0.25
 set route_bottom_layer M2
 set route_top_layer M7
