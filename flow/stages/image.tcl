@@ -1,4 +1,4 @@
-# Picture of a placed level
+# Picture of a placed or routed level
 
 source [file join $::env(FLOW_DIR) lib common.tcl]
 source [file join $::env(FLOW_DIR) $::env(LEVEL) setup.tcl]
@@ -7,7 +7,11 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs $block_lefs] {
   read_lef $lef
 }
-read_def [stage_path place.def]
+set def_name place.def
+if {[info exists ::env(IMAGE_DEF)]} {
+  set def_name $::env(IMAGE_DEF)
+}
+read_def [stage_path $def_name]
 
 # Draw the cells without the power grid
 set view {
@@ -24,7 +28,7 @@ if {[info exists ::env(IMAGE_FILE)]} {
   set image_file [file normalize $::env(IMAGE_FILE)]
   set image_width $::env(IMAGE_WIDTH)
 } else {
-  set image_file [report_path place.png]
+  set image_file [report_path [file rootname $def_name].png]
   set image_width 2000
 }
 gui::show $view false
