@@ -437,6 +437,13 @@ their fills, the write path, idle load and gather stages, idle spine stages and 
 registers. Every enable includes the synchronous reset of its registers (``rst_wr`` for the write
 path, ``rst`` elsewhere), to avoid a register behind a closed gate missing its reset.
 
+The input registers of the operand bus and the write port are gated by the registered
+``op_ready`` and ``wr_ready`` alone, not by the accepted transfer, because the pins arrive too
+late for a gate's early clock. They therefore also load in cycles without a transfer. This is safe
+because a cycle with ``op_ready`` high never holds a swap in the operand register, and a cycle
+with ``wr_ready`` high never holds a write in the write register. Two assertions in ``twa_west``
+check both rules in every bench run.
+
 ``clk`` enters at the middle of the south edge and climbs the channel between tile columns 1 and 2
 to the centre of the spine. From there a balanced trunk feeds the top's registers and reaches each
 tile's clock pin earlier by that tile's own insertion delay, at each corner. Tile port registers
@@ -535,8 +542,9 @@ Spine
    write port's row block and address (277 bits) and the operand bus's control fields. The spine
    runs them on the horizontal layers M2, M4 and M6, whose pitches (36, 48 and 64 nm) give about
    64 tracks a micron. Taking about 34 of them as usable, beside power, vias and the tiles' pins,
-   sets the spine at about 70 um high. The final height is set from a global-route congestion map
-   before the tiles are sized.
+   sets the spine at about 70 um high. The global-route congestion map of the first routed top
+   raised it to 90 um: at 70 um, 6.9% of the die stood over what detailed routing can fill, most
+   of it at the spine's west end, and at 90 um 2.6%.
 
 Macros
    A tile's macros cover 6,320 um\ :sup:`2` (four of 16.72 x 84 um and two of 8.36 x 42 um),
@@ -549,7 +557,7 @@ Tile outline
 
 Top outline
    Four tiles of 150 um, three channels and the two bands give about 720 um. Two tiles of 145 um
-   and the spine give about 370 um.
+   and the spine give about 390 um. The routed top is 719.2 x 394.2 um (1.82:1).
 
 Cells
    The budgets are 36,000 cells a tile (about 10,000 to 13,000 a lane at LANES = 2) and 35,000 in

@@ -108,3 +108,36 @@ Each record named in the last column gives the paths, the diagnosis and the fix.
      - n/m
      - clean clone, empty HOME: make ci passed in 21 min
      - (CI trial; figures as place-3)
+   * - route-0
+     - a1494e1
+     - top
+     - global routing (stopped)
+     - -74.4 after the tree
+     - -1,969
+     - +3.4 (FF)
+     - GRT-0080
+     - n/m
+     - 48,137 cells
+     - `top-route.rst <top-route.rst>`_
+   * - route-1
+     - 7e1ae81
+     - tile
+     - GDS
+     - +25.9
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 151.2 x 146.88 um
+     - `top-route.rst <top-route.rst>`_
+   * - route-1
+     - 7e1ae81
+     - top
+     - GDS
+     - -43.4
+     - -2,851
+     - -1.9 (FF)
+     - 0
+     - 0
+     - 719.2 x 394.2 um
+     - `top-route.rst <top-route.rst>`_
