@@ -216,7 +216,7 @@ ci: check-tools
 # Every level from a clean checkout to GDS, the whole sign-off command at each
 # level, and the project's own checks. Each step runs even when one before it
 # fails, and the target fails if any did.
-SIGNOFF_CHECKS := margins scan-shift slvt equiv check-routed regress
+SIGNOFF_CHECKS := margins scan-shift flat-timing rc-correlation slvt equiv check-routed regress
 
 .PHONY: signoff
 signoff: check-tools
@@ -268,4 +268,5 @@ margins-bad:
 	@echo "margins-bad: failed as expected"
 include tests/scan.mk
 include tests/checks.mk
+include tests/timing.mk
 include tests/xcheck.mk

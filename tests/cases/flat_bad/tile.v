@@ -1,0 +1,11 @@
+// Two-register tile for the flat timing check
+module twa_tile (clk, d, q);
+  input clk;
+  input d;
+  output q;
+  wire n1;
+  wire n2;
+  INVx2_ASAP7_75t_R u_in (.A(d), .Y(n1));
+  DFFHQNx1_ASAP7_75t_R u_reg (.CLK(clk), .D(n1), .QN(n2));
+  INVx2_ASAP7_75t_R u_out (.A(n2), .Y(q));
+endmodule
