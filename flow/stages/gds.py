@@ -30,8 +30,14 @@ for lef in cell_lefs:
     if not os.path.exists(path):
         sys.exit("gds: no layout %s for %s" % (path, lef))
     cell_gds.append(path)
-extra_lefs = block_lefs.split() if block_lefs else []
+# The DEF reader takes relative LEF paths from the DEF's folder, and draws a
+# macro whose LEF it misses as an empty box, so a mirrored block lands beside
+# its place. Every path is made absolute.
+extra_lefs = [os.path.abspath(path) for path in block_lefs.split()] if block_lefs else []
 extra_gds = block_gds.split() if block_gds else []
+for path in extra_lefs + extra_gds:
+    if not os.path.exists(path):
+        sys.exit("gds: no file %s" % path)
 
 # Take the layer map and LEF/DEF options from the platform's technology
 # LEF paths are given in full, so the DEF can be read from any folder. Every
