@@ -17,7 +17,7 @@ TILE_SDC ?= constraints/twa_tile.func.sdc
 TOP_SDC ?= constraints/twa_top.func.sdc
 
 TILE_VIEWS := $(TILE)/views/twa_tile.lef $(foreach corner,SS TT FF,$(TILE)/views/twa_tile_$(corner).lib)
-COMMON := $(TECH_DIR)/tech.tcl $(FLOW_DIR)/lib/common.tcl
+COMMON := $(TECH_DIR)/tech.tcl $(FLOW_DIR)/lib/common.tcl $(FLOW_DIR)/tech/rc_fit.tcl
 
 export TECH_DIR FLOW_DIR
 

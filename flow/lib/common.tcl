@@ -2,6 +2,9 @@
 
 source [file join $::env(TECH_DIR) tech.tcl]
 set rcx_rules [file join [file dirname $rc_file] rcx_patterns.rules]
+
+# Estimate wires with the layer table fitted to the routed tile's extraction
+set rc_file [file join $::env(FLOW_DIR) tech rc_fit.tcl]
 set stage_start [clock milliseconds]
 
 proc stage_path {name} {
