@@ -121,22 +121,28 @@ module twa_west
   logic [1:0]                  in_load;
   logic [8:0]                  in_sel;
   logic [TILES*BLOCK_BITS-1:0] in_data;
-  logic                        operand_clock;
+  logic [TILES-1:0]            operand_clock;
 
   assign op_accept = op_valid & op_ready;
 
-  // The gate opens on op_ready alone, because op_valid arrives too late for the gate's
+  // The gates open on op_ready alone, because op_valid arrives too late for a gate's
   // early clock. A cycle with op_ready high never holds a transfer in the register, so a
-  // capture without op_valid overwrites nothing that is still needed.
-  twa_clock_gate u_gate_operand (
-    .clk         (clk),
-    .enable      (op_ready | rst),
-    .test_enable (scan_en),
-    .gclk        (operand_clock)
-  );
+  // capture without op_valid overwrites nothing that is still needed. Each block has a
+  // gate of its own, so that each gated branch of the clock tree stays beside its pins.
+  for (genvar block = 0; block < TILES; block++) begin : g_operand
+    twa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (op_ready | rst),
+      .test_enable (scan_en),
+      .gclk        (operand_clock[block])
+    );
 
-  always_ff @(posedge operand_clock) begin
-    in_data <= op_data;
+    always_ff @(posedge operand_clock[block]) begin
+      in_data[block*BLOCK_BITS +: BLOCK_BITS] <= op_data[block*BLOCK_BITS +: BLOCK_BITS];
+    end
+  end
+
+  always_ff @(posedge operand_clock[0]) begin
     in_stream <= op_stream;
     in_swap <= op_swap;
     in_load <= op_load;
@@ -153,20 +159,27 @@ module twa_west
   logic [4:0]            w_row;
   logic [3:0]            w_blk;
   logic [BLOCK_BITS-1:0] w_data;
-  logic                  write_clock;
+  logic [1:0]            write_clock;
 
   assign wr_accept = wr_valid & wr_ready;
 
-  // Opened by wr_ready alone, as the operand register is by op_ready. A write held for an
-  // order break keeps wr_ready low until it leaves the register.
-  twa_clock_gate u_gate_write (
-    .clk         (clk),
-    .enable      (wr_ready | rst_wr),
-    .test_enable (scan_en),
-    .gclk        (write_clock)
-  );
+  // Opened by wr_ready alone, as the operand registers are by op_ready. A write held for an
+  // order break keeps wr_ready low until it leaves the register. Each half of the data has
+  // a gate of its own, beside its pins above and below the spine.
+  for (genvar half = 0; half < 2; half++) begin : g_write
+    twa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (wr_ready | rst_wr),
+      .test_enable (scan_en),
+      .gclk        (write_clock[half])
+    );
 
-  always_ff @(posedge write_clock) begin
+    always_ff @(posedge write_clock[half]) begin
+      w_data[half*BLOCK_BITS/2 +: BLOCK_BITS/2] <= wr_data[half*BLOCK_BITS/2 +: BLOCK_BITS/2];
+    end
+  end
+
+  always_ff @(posedge write_clock[0]) begin
     if (rst_wr) begin
       w_tile <= 3'd0;
     end
@@ -175,7 +188,6 @@ module twa_west
     end
     w_row <= wr_row;
     w_blk <= wr_blk;
-    w_data <= wr_data;
   end
 
   // Burst tracking
