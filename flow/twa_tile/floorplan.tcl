@@ -79,7 +79,51 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# Feed each row end and SRAM side from a strap pair just inside it
+# Rows end at the SRAM halos wherever the regular pitch falls, and the SRAM
+# clock buffers stand at those ends. Without these pairs a rail end could lie
+# 5 um of thin rail from its nearest via.
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set end_inset [expr {3 * $site_width}]
+set pair_width [expr {2 * $strap_width + $strap_spacing}]
+
+# Find the row ends and SRAM sides
+set left_ends {}
+set right_ends {}
+set outlines {}
+foreach row [$block getRows] {
+  lappend outlines [$row getBBox]
+}
+foreach name [concat $weight_srams $scale_srams] {
+  lappend outlines [[$block findInst $name] getBBox]
+}
+foreach box $outlines {
+  lappend left_ends [ord::dbu_to_microns [$box xMin]]
+  lappend right_ends [ord::dbu_to_microns [$box xMax]]
+}
+set pair_starts {}
+foreach x [lsort -real -unique $left_ends] {
+  lappend pair_starts [expr {$x + $end_inset}]
+}
+foreach x [lsort -real -unique $right_ends] {
+  lappend pair_starts [expr {$x - $end_inset - $pair_width}]
+}
+
+# Add the pairs ahead of the regular straps
+# A regular strap too close to a pair is then left out, not the pair.
+foreach x $pair_starts {
+  set offset [format %.3f [expr {$x + $strap_width / 2 - $core_margin}]]
+  add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing \
+    -pitch $strap_pitch -offset $offset -number_of_straps 1
+}
+puts "floorplan: [llength $pair_starts] strap pairs at row ends and SRAM sides"
+
+# Add the regular straps and the vias
+add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
