@@ -211,7 +211,7 @@ ci: check-tools
 	$(MAKE) check-routed
 	$(MAKE) -k equiv
 	$(MAKE) regress
-	$(MAKE) margins-bad slvt-bad check-routed-bad xcheck-bad
+	$(MAKE) margins-bad slvt-bad check-routed-bad xcheck-bad fit-rc-bad flat-timing-bad scan-shift-bad
 
 # Every level from a clean checkout to GDS, the whole sign-off command at each
 # level, and the project's own checks. Each step runs even when one before it
