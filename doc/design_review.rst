@@ -98,7 +98,7 @@ run that covers it. Runs marked later are made on the routed netlists.
      - medium
      - The trunk reaches each tile's clock pin earlier by that tile's insertion delay at each
        corner, taken from the tile's views.
-     - Flat timing at SS and FF (later), sign-off timing of the top
+     - Flat timing at SS and FF, sign-off timing of the top (run route-2)
    * - C1
      - A swap with no load outstanding was treated like an early swap. Right after ``rst_n``, with
        ``op_loaded`` low and no load outstanding, the swap waited for a load that could never be
@@ -120,10 +120,10 @@ run that covers it. Runs marked later are made on the routed netlists.
        port registers, they differ by the insertion delay (about 250 ps at SS), so a block and its
        neighbours could each meet their budgets and still fail together.
      - medium
-     - Documents only. Port timing counts from the port registers' mean clock arrival, and the
-       insertion delays at SS and FF are a binding condition for neighbouring clocks. The figures
-       wait for the clock trees.
-     - Sign-off port budget and clock checks, flat timing (later)
+     - Port timing counts from the port registers' mean clock arrival, in the constraints and in
+       sign-off, and the insertion delays at SS and FF are a binding condition for neighbouring
+       clocks, given in the interface document from the routed trees.
+     - Sign-off port budget and clock checks, flat timing (run route-2)
    * - C4
      - A burst restarted early needed more column-scale writes than the tile can make. A master
        that breaks order after row 0 again and again adds eight NaN marks a row against one write

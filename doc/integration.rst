@@ -20,8 +20,8 @@ the registers that drive the operand bus and the write port, and the registers t
 results, so that they are clocked together with those port registers at SS and at FF. Feed
 ``clk`` to the top's pin earlier than to those neighbours by the top's port-register insertion
 delay, and ``pclk`` likewise for the APB master. The delays are listed in *Malegaon-TWA ports and
-registers*, section Port timing, and are filled in from the top's built clock tree. The top
-treats each tile the same way.
+registers*, section Port timing (about 654 ps at SS and 364 ps at FF for ``clk`` in run route-2).
+The top treats each tile the same way.
 
 
 Resets

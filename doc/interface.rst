@@ -526,11 +526,12 @@ inside the block are derived in *Malegaon-TWA specification*, section Sizes and 
 The budgets therefore bind the neighbouring clocks. The clock of the registers that drive or
 capture a block's ports must reach them at the mean arrival of the block's port registers at each
 corner. In practice the clock reaches the block's clock pin earlier, by the port registers'
-insertion delay. The top does this for each tile, and chip integration must do it for the top. The
-insertion delays come from the clock trees, which are not built yet. The tile's planned values
-are shown and the measured ones, like the top's, are filled in from the built trees.
+insertion delay. The top does this for each tile, and chip integration must do it for the top.
+The delays below are the mean clock arrival at the registers, from the block's clock pin, on the
+routed and extracted layout of run route-2 (commit 67be506). They change with every new clock
+tree, and the sign-off run of the release gives the values that bind.
 
-.. list-table:: Port register insertion delay (binding, TBD)
+.. list-table:: Port register insertion delay (binding)
    :header-rows: 1
    :widths: 20 14 22 22 22
 
@@ -542,18 +543,18 @@ are shown and the measured ones, like the top's, are filled in from the built tr
    * - ``twa_tile``
      - ``clk``
      - about 250 ps / 130 ps
-     - TBD
-     - TBD
+     - 297 ps
+     - 161 ps
    * - ``twa_top``
      - ``clk``
-     - TBD
-     - TBD
-     - TBD
+     - none planned
+     - 654 ps
+     - 364 ps
    * - ``twa_top``
      - ``pclk``
-     - TBD
-     - TBD
-     - TBD
+     - none planned
+     - 75 ps
+     - 41 ps
 
 
 Tile ports
