@@ -68,13 +68,12 @@ set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 4000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
-# Scan pins carry no data in this mode. With scan_en low a chain input reaches only the unselected
-# side of a scan multiplexer, and a chain output only repeats a register. They stay timed against
-# their chain's clock, with no external delay on the core chains, so that the chain wiring across
-# the top still fits one cycle. Their budget at the tester is the shift mode's.
-set_input_delay {*}$core -max 0 $core_scan_inputs
+# Scan pins are quiet in this mode but stay timed, each against its chain's clock. Sign-off holds
+# every core port to at least the operand bus budget, so the core chains get it, and the APB chain
+# the APB budget.
+set_input_delay {*}$core -max 300 $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
-set_output_delay {*}$core -max 0 $core_scan_outputs
+set_output_delay {*}$core -max 300 $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 set_input_delay {*}$apb -max 4000 $apb_scan_input
 set_input_delay {*}$apb -min 0 $apb_scan_input
