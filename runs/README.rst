@@ -4,6 +4,8 @@ Runs
 One row a run that decided something. Timing is setup at SS with 5% OCV and 25 ps of uncertainty;
 before the clock tree it uses ideal clocks, so hold, overflow and DRC are not measured yet (n/m).
 Each record named in the last column gives the paths, the diagnosis and the fix.
+``signoff.csv`` is written by ``signoff run signoff/twa_tile.toml --record`` (run signoff-tile-3)
+and holds the figures that later sign-off runs of the tile are compared with.
 
 .. list-table::
    :header-rows: 1
@@ -141,3 +143,58 @@ Each record named in the last column gives the paths, the diagnosis and the fix.
      - 0
      - 719.2 x 394.2 um
      - `top-route.rst <top-route.rst>`_
+   * - route-2
+     - 67be506
+     - tile
+     - GDS
+     - +21.2
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     - 44,027 cells routed
+     - `checks-route-3.rst <checks-route-3.rst>`_
+   * - route-2
+     - 67be506
+     - top
+     - GDS
+     - -50.7
+     - -4,520
+     - -0.8 (FF)
+     - 0
+     - 0
+     - 94,441 cells routed
+     - `checks-route-3.rst <checks-route-3.rst>`_
+   * - route-3
+     - 7bb8000
+     - top
+     - GDS
+     - -20.3
+     - -187
+     - -0.3 (FF)
+     - 0
+     - 0
+     - 719.2 x 394.2 um
+     - `checks-route-3.rst <checks-route-3.rst>`_
+   * - ci-4
+     - 67be506
+     - both
+     - GDS
+     - as route-2
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - failed: the top's early run (scan pins with no external delay, sdc check)
+     - (CI trial; fixed in 7bb8000)
+   * - signoff-tile-3
+     - 0c51303
+     - tile
+     - whole sign-off run
+     - +24.2
+     - 0
+     - +11.0 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS; 61.4% utilization, IR 0.38%, 45.5 mW
+     - `signoff-tile-3.txt <signoff-tile-3.txt>`_
