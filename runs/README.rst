@@ -198,3 +198,25 @@ and holds the figures that later sign-off runs of the tile are compared with.
      - 0
      - SIGNOFF PASS; 61.4% utilization, IR 0.38%, 45.5 mW
      - `signoff-tile-3.txt <signoff-tile-3.txt>`_
+   * - ci-5
+     - 0c51303
+     - both
+     - GDS
+     - as route-3
+     - n/m
+     - n/m
+     - 0
+     - 0
+     - clean clone, empty HOME: make ci passed in 56 min (6 threads); top mutants 90% and 80%
+     - (CI trial)
+   * - signoff-top-3
+     - 7bb8000
+     - top
+     - whole sign-off run
+     - -9.4
+     - -15
+     - -8.0 (FF)
+     - 0
+     - 0
+     - SIGNOFF_TOP3
+     - `signoff-top-3.txt <signoff-top-3.txt>`_
