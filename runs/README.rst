@@ -218,5 +218,5 @@ and holds the figures that later sign-off runs of the tile are compared with.
      - -8.0 (FF)
      - 0
      - 0
-     - not finished: drc, clocks, routing and levels still running; IR 2.30%, scan_en slew 1.23 ns
+     - not finished: drc and levels still running, clock audit timed out; IR 2.30%, scan_en slew 1.23 ns
      - `signoff-top-3.txt <signoff-top-3.txt>`_
