@@ -30,3 +30,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# outline at 62% utilization, fixed at RTL freeze: 151.2 x 146.88 um
+[[goal]]
+figure = "die_area_um2"
+max = 22400

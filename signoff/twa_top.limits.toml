@@ -81,3 +81,8 @@ max = 24
 [[goal]]
 figure = "bench_latency_transposed_cycles"
 max = 24
+
+# outline fixed at RTL freeze: four tiles by two about the spine, 10.8 um channels, 721.5 x 394.2 um
+[[goal]]
+figure = "die_area_um2"
+max = 287000
