@@ -3,6 +3,11 @@
 source [file join $::env(TECH_DIR) tech.tcl]
 set rcx_rules [file join [file dirname $rc_file] rcx_patterns.rules]
 
+# Fillers of each threshold voltage
+# LVT and SLVT cells need fillers of their own implant beside them.
+set fill_masters [concat $fill_cells [string map {_75t_R _75t_L} $fill_cells] \
+  [string map {_75t_R _75t_SL} $fill_cells]]
+
 # Estimate wires with the layer table fitted to the routed tile's extraction
 set rc_file [file join $::env(FLOW_DIR) tech rc_fit.tcl]
 set stage_start [clock milliseconds]
@@ -52,10 +57,10 @@ proc read_corner_views {corners} {
 
 # Load the constraints and the wire model
 proc read_timing {sdc} {
-  global rc_file dont_use_cells
+  global rc_file repair_dont_use_cells
   read_sdc $sdc
   source $rc_file
-  set_dont_use $dont_use_cells
+  set_dont_use $repair_dont_use_cells
 }
 
 # Read the constraints again on the present wires

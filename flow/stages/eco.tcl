@@ -21,7 +21,7 @@ report_slack eco_start $timing_corners
 # routed from M2 up, so the fillers' M1 shapes meet no new wire.
 remove_fillers
 source $::env(ROUTED_REPAIR)
-filler_placement [concat $fill_cells [string map {_75t_R _75t_L} $fill_cells]]
+filler_placement $fill_masters
 global_connect
 check_placement -verbose
 

@@ -12,8 +12,7 @@ set_propagated_clock [all_clocks]
 
 # Fill the rows ahead of routing
 # Filler and decap cells carry M1 obstructions, which the router must see.
-# LVT cells need fillers of their own implant beside them.
-filler_placement [concat $fill_cells [string map {_75t_R _75t_L} $fill_cells]]
+filler_placement $fill_masters
 global_connect
 check_placement -verbose
 

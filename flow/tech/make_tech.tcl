@@ -24,7 +24,7 @@ proc drive_value {token} {
 }
 
 # Library files by corner
-set vts {R L}
+set vts {R L SL}
 set groups {AO INVBUF OA SEQ SIMPLE}
 set corners {SS TT FF}
 array set libs {}
@@ -152,10 +152,20 @@ foreach cell $cells {
     lappend approved $cell
   }
 }
+
+# Keep SLVT out of synthesis
+# Synthesis maps to RVT and LVT, and repair may then swap a cell to SLVT
+# where a path needs it. The share of each level is checked after layout.
+set repair_only {}
+foreach cell $approved {
+  if {[string match *_ASAP7_75t_SL $cell]} {
+    lappend repair_only $cell
+  }
+}
 if {[lsearch -glob $approved DFFHQNx*_R] < 0 || [lsearch -glob $approved BUFx*_R] < 0} {
   error "approved list has no flip-flop or buffer"
 }
-puts "make_tech: [llength $approved] approved, [llength $barred] barred"
+puts "make_tech: [llength $approved] approved ([llength $repair_only] SLVT for repair only), [llength $barred] barred"
 
 set channel [open [file join $output_dir approved_cells.txt] w]
 puts $channel [join $approved \n]
@@ -163,6 +173,9 @@ close $channel
 set channel [open [file join $output_dir dont_use.txt] w]
 foreach entry $barred {
   puts $channel [format "%-32s %s" {*}$entry]
+}
+foreach cell $repair_only {
+  puts $channel [format "%-32s %s" $cell "SLVT, left to repair"]
 }
 close $channel
 
@@ -203,7 +216,8 @@ foreach corner $corners {
   puts $channel "set cell_libs_$corner [list $libs($corner)]"
 }
 puts $channel "set rc_file [list [file join $platform setRC.tcl]]"
-puts $channel "set dont_use_cells [list [lsort [lmap entry $barred {lindex $entry 0}]]]"
+puts $channel "set dont_use_cells [list [lsort [concat [lmap entry $barred {lindex $entry 0}] $repair_only]]]"
+puts $channel "set repair_dont_use_cells [list [lsort [lmap entry $barred {lindex $entry 0}]]]"
 puts $channel "set site [list $site]"
 puts $channel "set site_width $site_width"
 puts $channel "set row_height $row_height"
