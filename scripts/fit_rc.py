@@ -84,6 +84,23 @@ def read_wires(path):
     return layers, nets
 
 
+def read_estimates(path, layers):
+    """Return {net: [estimated length by layer in um]} in the order of layers."""
+    with open(path) as table:
+        header = table.readline().rstrip("\n").split("\t")
+        if header[:1] != ["net"]:
+            fail(f"{path}: header not understood")
+        columns = [header[1:].index(name) if name in header[1:] else None for name in layers]
+        nets = {}
+        for number, line in enumerate(table, 2):
+            words = line.rstrip("\n").split("\t")
+            if len(words) != len(header):
+                fail(f"{path}:{number}: line not understood")
+            values = [float(word) for word in words[1:]]
+            nets[plain(words[0])] = [0.0 if column is None else values[column] for column in columns]
+    return nets
+
+
 def read_vias(path):
     """Return cut layer names and {net: (type, [vias by cut layer])}."""
     with open(path) as table:
@@ -162,6 +179,8 @@ def main():
     parser.add_argument("--spef", required=True)
     parser.add_argument("--wires", required=True)
     parser.add_argument("--vias", required=True)
+    parser.add_argument("--estimates", help="estimated wire length by net and layer; without it, "
+                        "capacitance is fitted to the routed lengths")
     parser.add_argument("--platform", required=True, help="platform set_layer_rc script")
     parser.add_argument("--table", required=True, help="set_layer_rc script to write")
     parser.add_argument("--report", required=True)
@@ -170,6 +189,9 @@ def main():
                         help="least share of the wire (or of the vias) for a layer to be fitted")
     parser.add_argument("--long-net", type=float, default=20.0,
                         help="length in um from which relative errors are quoted")
+    parser.add_argument("--max-detour", type=float, default=2.0,
+                        help="ratio of routed to estimated length, either way, beyond which a long net "
+                        "is left out of the capacitance fit")
     parser.add_argument("--min-r2", type=float, default=0.9,
                         help="least R^2 of the signal nets' C and R that passes")
     arguments = parser.parse_args()
@@ -226,14 +248,49 @@ def main():
     via_values = {name: [value, "platform"] for name, value in platform_vias.items()}
     for position, index in enumerate(fit_cuts):
         via_values[cuts[index]] = [res_fit[len(fit_layers) + position], "fitted"]
+    routed_c = numpy.array([layer_values.get(name, [0.0, 0.0])[1] for name in layers])
+
+    # Fit capacitance again to the lengths that the estimate gives
+    # The estimate prices its own routes, whose length by layer departs from
+    # the routed one, so capacitance is fitted to those lengths. Nets routed
+    # far longer or shorter than their estimate are left out: their global
+    # routes no longer describe the wire.
+    if arguments.estimates:
+        estimated = read_estimates(arguments.estimates, layers)
+        missing = [name for name in names if name not in estimated]
+        if len(missing) > 0.01 * len(names):
+            fail(f"{len(missing)} of {len(names)} routed nets lack an estimated length, e.g. {missing[:3]}")
+        estimate_lengths = numpy.array([estimated.get(name, [0.0] * len(layers)) for name in names])
+        estimate_total = estimate_lengths.sum(axis=1)
+        long_routed = signal & (total_length >= arguments.long_net) & (estimate_total > 0)
+        if long_routed.sum() == 0:
+            fail("no long signal net has an estimated length")
+        # A median far from 1 means lengths in other units or of another database
+        length_ratio = float(numpy.median(total_length[long_routed] / estimate_total[long_routed]))
+        if not 0.8 <= length_ratio <= 1.25:
+            fail(f"routed nets are {length_ratio:.2f} times their estimated length in the median")
+        longer = numpy.maximum(total_length, estimate_total)
+        shorter = numpy.minimum(total_length, estimate_total)
+        detour = signal & (longer >= arguments.long_net) & (longer > arguments.max_detour * shorter)
+        kept = signal & ~detour
+        detoured = int(detour.sum())
+        routed_cap_fit = cap_fit
+        cap_rest = cap[kept] - estimate_lengths[kept][:, other_layers] @ other_c
+        cap_fit = nnls(estimate_lengths[kept][:, fit_layers], cap_rest)
+        for position, index in enumerate(fit_layers):
+            layer_values[layers[index]][1] = cap_fit[position]
+        cap_lengths = estimate_lengths
+    else:
+        cap_lengths = lengths
+        routed_cap_fit = cap_fit
     zero = [layers[index] for position, index in enumerate(fit_layers)
-            if cap_fit[position] <= 0 or res_fit[position] <= 0]
+            if min(cap_fit[position], routed_cap_fit[position], res_fit[position]) <= 0]
 
     # Rate the fit on every routed net
     layer_r = numpy.array([layer_values.get(name, [0.0, 0.0])[0] for name in layers])
     layer_c = numpy.array([layer_values.get(name, [0.0, 0.0])[1] for name in layers])
     via_r = numpy.array([via_values.get(name, [0.0])[0] for name in cuts])
-    cap_model = lengths @ layer_c
+    cap_model = cap_lengths @ layer_c
     res_model = lengths @ layer_r + counts @ via_r
     rows = []
     for label, subset in (("signal", signal), ("clock", routed & clock)):
@@ -244,10 +301,11 @@ def main():
                          quality(model[subset], measured[subset], total_length[subset], arguments.long_net)))
 
     # Length-weighted figures for estimates from placement
+    # These price routed length, so capacitance is taken from the fit to it.
     def wire_figure(subset):
         length = lengths[subset].sum()
         return ((lengths[subset].sum(axis=0) @ layer_r + counts[subset].sum(axis=0) @ via_r) / length,
-                (lengths[subset].sum(axis=0) @ layer_c) / length)
+                (lengths[subset].sum(axis=0) @ routed_c) / length)
 
     signal_wire = wire_figure(signal)
     clock_wire = wire_figure(routed & clock) if (routed & clock).any() else signal_wire
@@ -257,7 +315,13 @@ def main():
     with open(arguments.report, "w") as report:
         report.write(f"RC fit of {arguments.level}\n\n")
         report.write(f"Routed signal nets fitted: {int(signal.sum())}, clock nets rated: {int((routed & clock).sum())}\n")
-        report.write(f"Extraction: {arguments.spef}\n\n")
+        report.write(f"Extraction: {arguments.spef}\n")
+        if arguments.estimates:
+            report.write(f"Capacitance fitted to estimated lengths: {arguments.estimates}\n")
+            report.write(f"Routed to estimated length, median of long nets: {length_ratio:.3f}\n")
+            report.write(f"Long signal nets left out, routed over {arguments.max_detour:g} times longer or "
+                         f"shorter than estimated: {detoured}\n")
+        report.write("\n")
         report.write("layer  share   R kohm/um   C fF/um     platform R  platform C  origin\n")
         for name in order:
             resistance, capacitance, origin = layer_values[name]
@@ -270,7 +334,10 @@ def main():
             share = via_share[cuts.index(name)] if name in cuts else 0.0
             report.write(f"{name:<6} {share:6.1%}  {via_values[name][0]:.4e}  "
                          f"{platform_vias.get(name, math.nan):.4e}  {via_values[name][1]}\n")
-        report.write(f"\nResiduals (relative errors over nets of {arguments.long_net:g} um and longer)\n\n")
+        report.write(f"\nResiduals (relative errors over nets of {arguments.long_net:g} um and longer)\n")
+        if arguments.estimates:
+            report.write("C is rated on the estimated lengths, R on the routed wires.\n")
+        report.write("\n")
         report.write("nets    quantity  count   R^2     sum ratio  long nets  median  95th pct\n")
         for label, quantity, count, figures in rows:
             report.write(f"{label:<7} {quantity:<9} {count:<7} {figures['r2']:.4f}  {figures['sum_ratio']:.4f}     "
@@ -295,6 +362,9 @@ def main():
         table.write(f"# Generated by scripts/fit_rc.py (make fit-rc); do not edit.\n")
         table.write("# Units are kohm and fF per um, and kohm a via. Layers and cuts that the\n"
                     "# routed level hardly uses keep the platform's value.\n")
+        if arguments.estimates:
+            table.write("# Layer capacitance is fitted to the wire lengths that estimates from the\n"
+                        "# global routes give, resistance to the routed wires.\n")
         table.write("# Clock nets take the same layer values. Estimates from placement also price\n"
                     "# clock wires by their routing layers, so the clock wire figure below is kept\n"
                     "# only for timers that read it.\n\n")

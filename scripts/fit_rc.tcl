@@ -1,6 +1,7 @@
-# Routed wires and extracted parasitics of a level
+# Extracted parasitics, routed and estimated wires of a level
 
 source [file join $::env(FLOW_DIR) lib common.tcl]
+source [file join $::env(FLOW_DIR) $::env(LEVEL) setup.tcl]
 
 set level $::env(LEVEL)
 set database $::env(DATABASE)
@@ -14,6 +15,7 @@ if {![file exists $rcx_rules]} {
   exit 1
 }
 file mkdir $out_dir
+read_views SS
 read_db $database
 
 # Extract the routed wires
@@ -26,6 +28,40 @@ puts "fit_rc: wrote $spef"
 set wires [file join $out_dir $level.wires.txt]
 report_wire_length -net * -detailed_route -verbose -file $wires
 puts "fit_rc: wrote $wires"
+
+# Measure the estimate's wire length by net and layer
+# Each layer up to the top routing layer is priced at 1 fF/um in turn and the
+# others at none, so a net's estimated wire capacitance is its length there.
+set routing_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    lappend routing_layers [$layer getName]
+  }
+  if {[$layer getName] eq $route_top_layer} {
+    break
+  }
+}
+set sta_nets [get_nets *]
+set lengths [dict create]
+foreach probe $routing_layers {
+  foreach layer $routing_layers {
+    set_layer_rc -layer $layer -resistance 0 -capacitance [expr {$layer eq $probe ? 1.0 : 0.0}]
+  }
+  estimate_parasitics -global_routing
+  foreach net $sta_nets {
+    dict lappend lengths [get_full_name $net] \
+      [format %.3f [expr {[$net wire_capacitance [sta::cmd_corner] max] * 1e15}]]
+  }
+  puts "fit_rc: estimated lengths on $probe"
+}
+set estimates [file join $out_dir $level.estimates.txt]
+set channel [open $estimates w]
+puts $channel [join [concat net $routing_layers] \t]
+dict for {name values} $lengths {
+  puts $channel [join [concat [list $name] $values] \t]
+}
+close $channel
+puts "fit_rc: wrote $estimates, [dict size $lengths] nets"
 
 # Count vias by net and cut layer
 set cuts {}

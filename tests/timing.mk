@@ -15,11 +15,12 @@ $(TIMING_TARGETS): override THREADS := $(TIMING_THREADS)
 .NOTPARALLEL: flat-timing rc-correlation
 
 # Extract a routed level once for each new database
-# The wire and via tables are written last, so a run that stopped early
-# leaves them older than the database and the level is extracted again.
+# The via table is written last, so a run that stopped early leaves it older
+# than the database and the level is extracted again.
 define extract_level
 	@test -f $(BUILD)/$(1)/final.odb || { echo "timing: missing $(BUILD)/$(1)/final.odb"; exit 1; }
-	@if [ ! -f $(RC_DIR)/$(1).vias.txt ] || [ $(BUILD)/$(1)/final.odb -nt $(RC_DIR)/$(1).vias.txt ]; then \
+	@if [ ! -f $(RC_DIR)/$(1).vias.txt ] || [ ! -f $(RC_DIR)/$(1).estimates.txt ] \
+	  || [ $(BUILD)/$(1)/final.odb -nt $(RC_DIR)/$(1).vias.txt ]; then \
 	  echo "timing: extracting $(1)"; mkdir -p $(RC_DIR); \
 	  LEVEL=$(1) DATABASE=$(BUILD)/$(1)/final.odb OUT_DIR=$(RC_DIR) BLOCK_VIEWS=$(TILE)/views \
 	    $(call layout,scripts/fit_rc.tcl) > $(RC_DIR)/$(1).extract.log 2>&1 \
@@ -31,6 +32,7 @@ fit-rc: $(TECH_DIR)/tech.tcl
 	$(call extract_level,twa_tile)
 	python3 scripts/fit_rc.py --level twa_tile --spef $(RC_DIR)/twa_tile.spef \
 	  --wires $(RC_DIR)/twa_tile.wires.txt --vias $(RC_DIR)/twa_tile.vias.txt \
+	  --estimates $(RC_DIR)/twa_tile.estimates.txt \
 	  --platform "$$(echo 'source $(TECH_DIR)/tech.tcl; puts $$rc_file' | tclsh)" \
 	  --table $(RC_TABLE) --report $(RC_DIR)/fit.txt
 
@@ -51,20 +53,34 @@ fit-rc-bad: $(TECH_DIR)/tech.tcl
 	@echo "fit-rc-bad: failed as expected"
 
 # Compare estimated and extracted path delay at each level
-# A level that is not routed yet fails here.
+# The routed database before the routed repair is compared, because that
+# repair routes its global routes again without the wires that it keeps: at
+# the top of route-4, a scan wire that followed a 113 um detour was estimated
+# on a straight 17 um route, 23% off. A level that is not routed yet fails.
 rc-correlation: rc-correlation-twa_tile rc-correlation-twa_top
 
-correlate = LEVEL=$(1) DATABASE=$(BUILD)/$(1)/final.odb SPEF=$(RC_DIR)/$(1).spef RC_TABLE=$(2) \
+ROUTED_RC_DIR := $(RC_DIR)/route
+
+define extract_routed
+	@test -f $(BUILD)/$(1)/route.odb || { echo "timing: missing $(BUILD)/$(1)/route.odb"; exit 1; }
+	@if [ ! -f $(ROUTED_RC_DIR)/$(1).vias.txt ] || [ $(BUILD)/$(1)/route.odb -nt $(ROUTED_RC_DIR)/$(1).vias.txt ]; then \
+	  echo "timing: extracting $(1) before the routed repair"; mkdir -p $(ROUTED_RC_DIR); \
+	  LEVEL=$(1) DATABASE=$(BUILD)/$(1)/route.odb OUT_DIR=$(ROUTED_RC_DIR) BLOCK_VIEWS=$(TILE)/views \
+	    $(call layout,scripts/fit_rc.tcl) > $(ROUTED_RC_DIR)/$(1).extract.log 2>&1 \
+	    || { tail -20 $(ROUTED_RC_DIR)/$(1).extract.log; exit 1; }; fi
+endef
+
+correlate = LEVEL=$(1) DATABASE=$(BUILD)/$(1)/route.odb SPEF=$(ROUTED_RC_DIR)/$(1).spef RC_TABLE=$(2) \
   RECORD=$(3) SDC=$(SDC_$(1)) BLOCK_VIEWS=$(TILE)/views $(call layout,scripts/rc_correlation.tcl)
 
 rc-correlation-twa_tile rc-correlation-twa_top: rc-correlation-%: $(TECH_DIR)/tech.tcl
-	$(call extract_level,$*)
+	$(call extract_routed,$*)
 	@$(call correlate,$*,$(RC_TABLE),$(RC_DIR)/$*.correlation.txt) > $(RC_DIR)/$*.correlation.log 2>&1; \
 	  status=$$?; grep '^rc_correlation' $(RC_DIR)/$*.correlation.log; exit $$status
 
 # A table with twice the capacitance must fail at the tile.
 rc-correlation-bad: $(TECH_DIR)/tech.tcl
-	$(call extract_level,twa_tile)
+	$(call extract_routed,twa_tile)
 	@if $(call correlate,twa_tile,tests/cases/rc_cap_doubled/rc_table.tcl,$(RC_DIR)/bad.correlation.txt) \
 	  > $(RC_DIR)/bad.correlation.log 2>&1; then \
 	  echo "rc-correlation-bad: the doubled capacitance passed"; exit 1; fi
