@@ -28,6 +28,37 @@ module twa_lane (
   localparam logic [1:0] SPECIAL_NAN = 2'd2;
   localparam logic [1:0] SPECIAL_INF = 2'd3;
 
+  // Exponent difference from a parallel prefix tree
+  // The maximum exponent arrives late, and the operator alone gave a ripple of
+  // full adders behind it.
+  function automatic logic [5:0] subtract_prefix(input logic [5:0] x, input logic [5:0] y);
+    logic [5:0] propagate_bit;
+    logic [5:0] group_generate;
+    logic [5:0] group_propagate;
+    int         pair;
+
+    propagate_bit = x ^ ~y;
+    group_generate = x & ~y;
+    group_propagate = propagate_bit;
+
+    // fold the carry-in of one into bit 0
+    group_generate[0] = x[0] | ~y[0];
+
+    for (int level = 0; level < 3; level++) begin
+      for (int i = 0; i < 6; i++) begin
+        if (i[level]) begin
+          pair = ((i >> (level + 1)) << (level + 1)) + (1 << level) - 1;
+          group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[pair]);
+          group_propagate[i] = group_propagate[i] & group_propagate[pair];
+        end
+      end
+    end
+    // The result is assigned to the function's name because Yosys's Verilog
+    // reader rejects return, and the register check would then fall back on a
+    // reader that names array registers unlike synthesis.
+    subtract_prefix = propagate_bit ^ {group_generate[4:0], 1'b1};
+  endfunction
+
   // track buffer roles
   // Kind, null and valid flags belong to the roles rather than to the buffers, so
   // that the transfer's swap alone selects them.
@@ -170,7 +201,11 @@ module twa_lane (
     logic       operand_normal;
     logic       operand_zero;
     logic       operand_inf;
+    logic [3:0] buffer_exponent [2];
+    logic [1:0] buffer_zero;
     logic [3:0] weight_exponent;
+    logic [4:0] row_exponent;
+    logic [4:0] column_exponent;
     logic [4:0] operand_exponent;
     logic [5:0] exponent_sum;
 
@@ -178,16 +213,29 @@ module twa_lane (
     assign value = operand[8*i +: 8];
 
     // decode the weight (E4M3)
+    // The exponent and zero flag are decoded in both buffers, so that swap,
+    // which arrives late, selects finished values in front of the maximum.
+    for (genvar b = 0; b < 2; b++) begin : g_buffer_exponent
+      logic [3:0] field;
+
+      assign field = buffer_elements[b][8*i+3 +: 4];
+      assign buffer_exponent[b] = {field[3:1], field[0] | (field == 4'd0)};
+      assign buffer_zero[b] = buffer_elements[b][8*i +: 7] == 7'd0;
+    end
+
     assign weight_field = weight[6:3];
-    assign weight_zero = weight[6:0] == 7'd0;
+    assign weight_zero = active ? buffer_zero[1] : buffer_zero[0];
     assign weight_significand[i] = {weight_field != 4'd0, weight[2:0]};
-    assign weight_exponent = {weight_field[3:1], weight_field[0] | (weight_field == 4'd0)};
+    assign weight_exponent = active ? buffer_exponent[1] : buffer_exponent[0];
 
     // decode the operand (E4M3 rows, E5M2 columns)
+    // Both exponent formats are decoded, and kind, which also follows swap, picks one.
     assign operand_field = kind ? value[6:2] : {1'b0, value[6:3]};
     assign operand_normal = operand_field != 5'd0;
     assign operand_significand[i] = kind ? {1'b0, operand_normal, value[1:0]} : {operand_normal, value[2:0]};
-    assign operand_exponent = {operand_field[4:1], operand_field[0] | ~operand_normal};
+    assign row_exponent = {1'b0, value[6:4], value[3] | (value[6:3] == 4'd0)};
+    assign column_exponent = {value[6:3], value[2] | (value[6:2] == 5'd0)};
+    assign operand_exponent = kind ? column_exponent : row_exponent;
     assign operand_zero = value[6:0] == 7'd0;
 
     // add product exponents
@@ -290,7 +338,7 @@ module twa_lane (
   for (genvar i = 0; i < ELEMENTS; i++) begin : g_distance
     logic [5:0] difference;
 
-    assign difference = maximum_exponent - exponent_1[i];
+    assign difference = subtract_prefix(maximum_exponent, exponent_1[i]);
     assign distance[i] = difference[5] ? 5'd31 : difference[4:0];
   end
 
