@@ -211,15 +211,80 @@ $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/%/place.def
 regress:
 	bash tests/run_lanes.sh
 
+# CI lanes
+# The layout, the function runs and the other checks are three lanes that run
+# side by side, one part at a time in each. The layout keeps THREADS (6 in
+# .ci/run), so 5 sign-off jobs and 4 threads for every other part fill the 15
+# cores.
+CI_FUNCTION_JOBS := 5
+CI_CHECK_THREADS := 4
+CI_LOGS := $(BUILD)/ci/logs
+
+CI_LAYOUT := tech tile-place tile-final tile-views top-place top-final top-gds
+CI_FUNCTION := function-twa_top function-twa_tile
+CI_CHECKS := margins-bad slvt-bad check-routed-bad check-floorplan-bad fit-rc-bad flat-timing-bad \
+  xcheck-bad early-twa_tile check-floorplan-tile equiv-twa_tile check-routed-twa_tile scan-shift-bad \
+  regress early-twa_top check-floorplan-top check-routed-twa_top equiv-twa_top
+CI_PARTS := $(CI_LAYOUT) $(CI_FUNCTION) $(CI_CHECKS)
+
+.PHONY: ci-parts $(addprefix ci-,$(CI_PARTS))
+
+# Parts whose goals differ from their names
+# The lane regression builds its benches with THREADS jobs.
+ci_goals_tile-views := tile-views tile-gds tile-image
+ci_goals_top-gds := top-gds top-image
+ci_goals_regress := regress THREADS=$(CI_CHECK_THREADS)
+
+# $(call ci_run,PART,GOALS)
+# Each part gets a make of its own with -j1. A make that shared the jobserver
+# would take a lane's free slot and start a second layout stage beside the
+# first. The last line of the part's log gives its exit status.
+ci_run = mkdir -p $(CI_LOGS); echo "ci: $(1) started $$(date +%T)"; \
+  $(MAKE) -j1 --no-print-directory $(2) > $(CI_LOGS)/$(1).log 2>&1; status=$$?; \
+  echo "ci: $(1) exit $$status" >> $(CI_LOGS)/$(1).log; \
+  if [ $$status -eq 0 ]; then echo "ci: $(1) passed $$(date +%T)"; \
+  else echo "ci: $(1) FAILED $$(date +%T), see $(CI_LOGS)/$(1).log"; fi
+
+# A failed layout part stops its lane and the checks that read its files. A
+# failed check lets its lane go on, and the summary fails the run.
+$(addprefix ci-,$(CI_LAYOUT)): ci-%:
+	+@$(call ci_run,$*,$(or $(ci_goals_$*),$*)); exit $$status
+
+$(addprefix ci-,$(CI_FUNCTION)): ci-%:
+	+@$(call ci_run,$*,$* SIGNOFF_JOBS=$(CI_FUNCTION_JOBS))
+
+$(addprefix ci-,$(CI_CHECKS)): ci-%:
+	+@$(call ci_run,$*,$(or $(ci_goals_$*),$*) SIGNOFF_JOBS=$(CI_CHECK_THREADS) \
+	  EQUIV_THREADS=$(CI_CHECK_THREADS) TIMING_THREADS=$(CI_CHECK_THREADS))
+
+# Order within each lane
+ci_chain = $(if $(word 2,$(1)),$(eval ci-$(word 2,$(1)): | ci-$(firstword $(1))) \
+  $(call ci_chain,$(wordlist 2,$(words $(1)),$(1))))
+$(call ci_chain,$(CI_LAYOUT))
+$(call ci_chain,$(CI_FUNCTION))
+$(call ci_chain,$(CI_CHECKS))
+
+# Checks after the stages they read
+ci-check-floorplan-bad ci-fit-rc-bad ci-flat-timing-bad: ci-tech
+ci-early-twa_tile ci-check-floorplan-tile: ci-tile-place
+ci-equiv-twa_tile ci-check-routed-twa_tile ci-scan-shift-bad: ci-tile-final
+ci-early-twa_top ci-check-floorplan-top: ci-top-place
+ci-check-routed-twa_top ci-equiv-twa_top: ci-top-final
+
+ci-parts: $(addprefix ci-,$(CI_PARTS))
+
+# Summary of the parts
+# A part that crashed leaves no status line, and one that never started leaves
+# no log. Both fail the run.
 ci: check-tools
-	$(MAKE) function
-	$(MAKE) route images
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) check-routed
-	$(MAKE) -k equiv
-	$(MAKE) regress
-	$(MAKE) margins-bad slvt-bad check-routed-bad xcheck-bad fit-rc-bad flat-timing-bad scan-shift-bad
+	@rm -rf $(CI_LOGS)
+	-$(MAKE) -k -j 3 --no-print-directory ci-parts
+	@failed=0; for part in $(CI_PARTS); do log=$(CI_LOGS)/$$part.log; \
+	  if [ ! -f $$log ]; then echo "ci: $$part did not run, no $$log"; failed=1; \
+	  elif [ "$$(tail -n 1 $$log)" != "ci: $$part exit 0" ]; then \
+	    echo "ci: $$part FAILED, end of $$log:"; tail -n 40 $$log; failed=1; fi; done; \
+	if [ $$failed -ne 0 ]; then echo "ci: FAILED"; exit 1; fi; \
+	echo "ci: all $(words $(CI_PARTS)) parts passed"
 
 # Every level from a clean checkout to GDS, the whole sign-off command at each
 # level, and the project's own checks. Each step runs even when one before it

@@ -6,7 +6,8 @@ CHECKS_DIR := $(BUILD)/checks
 EQUIV_DIR := $(BUILD)/equiv
 PENDING ?= signoff/pending
 
-.PHONY: equiv equiv-bad slvt slvt-bad check-routed check-routed-bad $(addprefix equiv-,$(LEVELS))
+.PHONY: equiv equiv-bad slvt slvt-bad check-routed check-routed-bad $(addprefix equiv-,$(LEVELS)) \
+  $(addprefix check-routed-,$(LEVELS))
 
 # Equivalence of each routed netlist with its RTL
 # The scan outputs read the stitched chains, which the RTL lacks, so they are
@@ -45,9 +46,10 @@ slvt-bad:
 	@echo "slvt-bad: failed as expected"
 
 # Router DRC, wiring and slack after routing, against the pending list
-check-routed:
-	@status=0; for level in $(LEVELS); do \
-	  tclsh scripts/check_routed.tcl $(BUILD)/$$level $$level $(PENDING) || status=1; done; exit $$status
+check-routed: $(addprefix check-routed-,$(LEVELS))
+
+$(addprefix check-routed-,$(LEVELS)): check-routed-%:
+	@tclsh scripts/check_routed.tcl $(BUILD)/$* $* $(PENDING)
 
 # Expect each fault of the bad case, the case to pass once all are waived,
 # and unreadable reports to fail although waived.
