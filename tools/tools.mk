@@ -27,6 +27,11 @@ TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
 FOURSTATE_SIM ?= poppy sim --threads 4
 export FOURSTATE_SIM
 
+# Simulation from a random start of every register of MODULE and below:
+# $(call simulate_random_start,FILE_LIST,TOP,MODULE,DRAW)
+simulate_random_start = poppy sim --threads 3 --build-threads 3 --two-state=random:$(4) \
+  --two-state-module $(3) -f $(1) --top $(2)
+
 # Gate-level simulation of a routed netlist from X, with the cells' timing off:
 # called as $(GATE_SIM) -f LIST --top TOP
 GATE_SIM ?= poppy sim --threads 3 --build-threads 3 -nospecify
