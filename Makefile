@@ -211,6 +211,25 @@ $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/%/place.def
 regress:
 	bash tests/run_lanes.sh
 
+# Top testbench once from a random start of every register of twa_top
+RANDOM_START ?= 1
+RANDOM_START_RUN ?= +test=random +seed=1
+RANDOM_START_DIR := $(BUILD)/bench/random_start
+
+.PHONY: bench-random-start
+bench-random-start:
+	@mkdir -p $(RANDOM_START_DIR)
+	@{ echo rtl/twa_pkg.sv; ls rtl/*.sv | grep -v '^rtl/twa_pkg.sv$$'; ls tb/models/*.v; \
+	  echo model/twa_model_pkg.sv; echo tb/twa_bench_pkg.sv; } > $(RANDOM_START_DIR)/files.f
+	@echo "bench-random-start: draw $(RANDOM_START), $(RANDOM_START_RUN)"
+	@$(call simulate_random_start,$(RANDOM_START_DIR)/files.f,twa_top_tb,twa_top,$(RANDOM_START)) \
+	  tb/twa_top_tb.sv $(RANDOM_START_RUN) > $(RANDOM_START_DIR)/run.log 2>&1; status=$$?; \
+	  grep -i -w -A1 -m 4 'error' $(RANDOM_START_DIR)/run.log; tail -n 2 $(RANDOM_START_DIR)/run.log; \
+	  last=$$(grep -E 'BENCH (PASS|FAIL)' $(RANDOM_START_DIR)/run.log | tail -n 1); \
+	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then \
+	    echo "bench-random-start: FAILED, exit $$status (see $(RANDOM_START_DIR)/run.log)"; exit 1; fi
+	@echo "bench-random-start: passed"
+
 # CI lanes
 # The layout, the function runs and the other checks are three lanes that run
 # side by side, one part at a time in each. The layout keeps THREADS (6 in

@@ -69,6 +69,7 @@
       "+test=special +seed=1",
       "+test=groups +seed=1",
       "+test=bursts +seed=1",
+      "+test=order_breaks +seed=1",
       "+test=holds +seed=1",
       "+test=core_reset +seed=1",
       "+test=apb +seed=1",

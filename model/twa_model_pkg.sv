@@ -591,6 +591,14 @@ package twa_model_pkg;
       close = (row == 31) && burst_full[tile];
     endfunction
 
+    // order break of a write offered now, with the state left as it is
+    function bit breaks_order(int tile, int row, int blk);
+      if (burst_open[tile]) begin
+        return !(blk == burst_block[tile] && row == burst_next[tile]);
+      end
+      return row != 0;
+    endfunction
+
     function bit any_burst_open();
       for (int t = 0; t < TILES; t++) begin
         if (burst_open[t]) begin

@@ -118,6 +118,13 @@ module twa_top_tb;
   int latency_transposed;
   int results_checked;
 
+  // write offers
+  int write_waited;
+  bit offer_waiting;
+  logic ready_before;
+  int breaks_offered;
+  int breaks_at_fall;
+
   // initial values
   initial begin
     clk = 0;
@@ -157,6 +164,11 @@ module twa_top_tb;
     latency_forward = -1;
     latency_transposed = -1;
     results_checked = 0;
+    write_waited = 0;
+    offer_waiting = 0;
+    ready_before = 0;
+    breaks_offered = 0;
+    breaks_at_fall = 0;
   end
 
   // clocks
@@ -311,6 +323,20 @@ module twa_top_tb;
       end
     end
 
+    // Count the order breaks whose offer starts in the cycle wr_ready falls. An offer
+    // starts in a cycle that follows no refused offer.
+    if (wr_valid === 1'b1 && !offer_waiting &&
+        model.breaks_order(int'(wr_tile), int'(wr_row), int'(wr_blk))) begin
+      breaks_offered++;
+      if (wr_ready === 1'b0 && ready_before === 1'b1) begin
+        breaks_at_fall++;
+        $display("edge %0d: order break to tile %0d row %0d offered as wr_ready falls", next_edge, wr_tile,
+                 wr_row);
+      end
+    end
+    offer_waiting = (wr_valid === 1'b1 && wr_ready !== 1'b1);
+    ready_before = wr_ready;
+
     // acceptances, the write first
     if (wr_valid === 1'b1 && wr_ready === 1'b1) begin
       void'(model.write(int'(wr_tile), int'(wr_row), int'(wr_blk), wr_data));
@@ -458,6 +484,7 @@ module twa_top_tb;
     end
     @(negedge clk);
     wr_valid = 0;
+    write_waited = waited;
   endtask
 
   task automatic idle(int cycles);
@@ -1075,6 +1102,161 @@ module twa_top_tb;
     apb_read_check(ADDR_ERRORS, 32'h0, 0);
   endtask
 
+  // Rows of one burst, one offered a cycle. From row check_from on nothing may stop the
+  // port, so each row must be taken in the cycle it is offered. The rows just behind an
+  // order break are not timed, because the break may reach the input register first.
+  task automatic flowing_burst(int tile, int blk, int first_row, int last_row, int check_from);
+    for (int row = first_row; row <= last_row; row++) begin
+      wr_send(tile, row, blk, row_content(tile, blk, row));
+      if (write_waited != 0 && row < check_from) begin
+        $display("tile %0d row %0d waited %0d cycles", tile, row, write_waited);
+      end
+      if (write_waited != 0 && row >= check_from) begin
+        fail($sformatf("tile %0d row %0d of a clean burst waited %0d cycles", tile, row, write_waited));
+      end
+    end
+  endtask
+
+  // check ERRORS and WRITE_COUNT after an order break, then clear ERR_ORDER
+  task automatic order_error_check(string step);
+    $display("%s: %0d writes, errors %h", step, model.write_count, model.errors);
+    if (!model.errors[ERR_ORDER]) begin
+      fail($sformatf("%s broke no order in the model", step));
+    end
+    apb_read_check(ADDR_ERRORS, 32'(model.errors), 0);
+    apb_read_check(ADDR_WRITE_COUNT, model.write_count, 0);
+    apb_write_check(ADDR_ERRORS, 32'h8, 0);
+    model.errors[ERR_ORDER] = 0;
+    apb_read_check(ADDR_ERRORS, 32'(model.errors), 0);
+  endtask
+
+  // one of four column groups spread over a block, with every column inside it
+  function automatic int column_group_in(int blk, int pick);
+    int first;
+    int last;
+    first = (blk * 32 + LANES - 1) / LANES;
+    last = (blk * 32 + 32) / LANES - 1;
+    return first + pick * (last - first) / 3;
+  endfunction
+
+  // swap in the pending load and stream over it
+  task automatic swap_and_check(bit transposed);
+    wait_loaded();
+    op_send(1, 1, LOAD_NONE, 0, operands(transposed, 0));
+    stream_batch(2, transposed, 0);
+    drain();
+  endtask
+
+  task automatic test_order_breaks();
+    int broken_tile [$];
+    int broken_blk [$];
+
+    $display("writing blocks 4..7 at one row a cycle");
+    for (int blk = 4; blk <= 7; blk++) begin
+      for (int tile = 0; tile < TILES; tile++) begin
+        flowing_burst(tile, blk, 0, 31, 0);
+      end
+    end
+
+    // breaks right behind the row before them
+    $display("repeated row right behind its first write");
+    flowing_burst(1, 5, 0, 12, 0);
+    flowing_burst(1, 5, 12, 31, 15);
+    broken_tile.push_back(1);
+    broken_blk.push_back(5);
+    order_error_check("repeated row");
+
+    $display("row 0 right behind row 20");
+    flowing_burst(2, 5, 0, 20, 0);
+    flowing_burst(2, 5, 0, 31, 3);
+    order_error_check("row 0 in an open burst");
+
+    // the second break is offered while the first sits in the input register
+    $display("break in tile 4 behind a held break in tile 3");
+    flowing_burst(3, 6, 0, 9, 0);
+    flowing_burst(4, 6, 0, 9, 0);
+    wr_send(3, 2, 6, row_content(3, 6, 2));
+    wr_send(4, 0, 6, row_content(4, 6, 0));
+    flowing_burst(4, 6, 1, 31, 3);
+
+    // The port may close for a cycle where the writes turn to another tile's open burst.
+    flowing_burst(3, 6, 3, 31, 6);
+    broken_tile.push_back(3);
+    broken_blk.push_back(6);
+    order_error_check("break behind a held break");
+
+    // the load waits for the new burst that the break starts
+    $display("break in an open burst while a load waits");
+    flowing_burst(5, 7, 0, 10, 0);
+    op_send(0, 0, LOAD_ROWS, {5'(6 / LANES), 4'(7)}, '0);
+    flowing_burst(5, 7, 6, 31, 9);
+    swap_and_check(0);
+    broken_tile.push_back(5);
+    broken_blk.push_back(7);
+    order_error_check("break with a load waiting");
+
+    // a break at row 31 leaves no burst open, and the load then reads its row
+    $display("break at row 31 while a load waits");
+    flowing_burst(6, 7, 0, 10, 0);
+    op_send(0, 0, LOAD_ROWS, {5'(31 / LANES), 4'(7)}, '0);
+    wr_send(6, 31, 7, row_content(6, 7, 31));
+    swap_and_check(0);
+    broken_tile.push_back(6);
+    broken_blk.push_back(7);
+    order_error_check("break at row 31 with a load waiting");
+
+    // Offer a break 0 to 3 cycles after a load offered with no burst open, so that one
+    // offer meets the cycle in which wr_ready falls for the load.
+    for (int gap = 0; gap < 4; gap++) begin
+      int tile;
+      int row;
+      tile = (7 + gap) % TILES;
+      row = 9 + 4 * gap;
+      $display("break %0d cycles after a load", gap);
+      fork
+        op_send(0, 0, LOAD_ROWS, {5'(row / LANES), 4'(6)}, '0);
+        begin
+          idle(gap);
+          wr_send(tile, row, 6, row_content(tile, 6, row));
+        end
+      join
+      flowing_burst(tile, 6, row + 1, 31, row + 3);
+      swap_and_check(0);
+      broken_tile.push_back(tile);
+      broken_blk.push_back(6);
+      order_error_check($sformatf("break %0d cycles after a load", gap));
+    end
+
+    // every row of the blocks, and their column scales before and after full bursts
+    $display("checking blocks 4..7");
+    for (int blk = 4; blk <= 7; blk++) begin
+      for (int group = 0; group < row_groups(); group++) begin
+        load_and_swap(LOAD_ROWS, {5'(group), 4'(blk)});
+        stream_batch(2, 0, 0);
+      end
+      load_and_swap(LOAD_COLUMNS, 9'(column_group_in(blk, 1)));
+      stream_batch(2, 1, 0);
+    end
+    drain();
+    foreach (broken_tile[i]) begin
+      flowing_burst(broken_tile[i], broken_blk[i], 0, 31, 0);
+    end
+    for (int blk = 4; blk <= 7; blk++) begin
+      for (int pick = 0; pick < 4; pick++) begin
+        load_and_swap(LOAD_COLUMNS, 9'(column_group_in(blk, pick)));
+        stream_batch(2, 1, 0);
+      end
+    end
+    drain();
+    apb_read_check(ADDR_ERRORS, 32'(model.errors), 0);
+    apb_read_check(ADDR_WRITE_COUNT, model.write_count, 0);
+
+    $display("order breaks offered %0d, %0d of them as wr_ready fell", breaks_offered, breaks_at_fall);
+    if (breaks_at_fall == 0) begin
+      fail("no order break was offered in the cycle wr_ready fell");
+    end
+  endtask
+
   task automatic test_holds();
     operand_t data;
     // unloaded swaps right after reset never block the bus
@@ -1447,6 +1629,7 @@ module twa_top_tb;
       "random": test_random();
       "special": test_special();
       "bursts": test_bursts();
+      "order_breaks": test_order_breaks();
       "groups": test_groups();
       "holds": test_holds();
       "core_reset": test_core_reset();
