@@ -12,9 +12,11 @@ Top ports
 =========
 
 ``LANES`` comes from ``twa_pkg``. Every output is driven straight from a flip-flop, except
-``scan_out``. The operand and write inputs go to the west input register. Their fields also feed a
-shallow decode into the next values of the ``op_ready`` and ``wr_ready`` registers, and nothing
-else before the register. The APB inputs are decoded by the slave's ``pclk`` logic.
+``scan_out``. The operand inputs go to the west input register, and their fields also feed a
+shallow decode into the next values of ``op_ready``, ``op_loaded`` and the operand control
+registers. The write inputs go to the west write register with no logic in front of it, and
+``wr_ready`` is decoded from registers alone. The APB inputs are decoded by the slave's ``pclk``
+logic.
 
 .. list-table:: ``twa_top`` ports
    :header-rows: 1
@@ -321,22 +323,33 @@ Slot (t, l) is ``res_data[32*(t*LANES + l) +: 32]``.
 Write port
 ==========
 
-A write is accepted at a rising edge at which ``wr_valid`` and ``wr_ready`` are both 1, and you may
-withdraw or change a write that was not accepted. The write port takes one row a cycle. Each write
+A write is accepted at a rising edge at which ``wr_valid`` and ``wr_ready`` are both 1.
+``wr_ready`` never depends on the write that is offered, so you may offer, change or withdraw a
+write at any edge at which it is not accepted. The write port takes one row a cycle. Each write
 carries one row block, and the 32 rows of a (tile, block) pair form a burst written in row order.
 Bursts in different tiles may interleave. The burst rules, the NaN marks and the column-scale rule
 are in *Malegaon-TWA specification*, section Stationary data.
 
+The west band classifies a write in the first cycle after its acceptance, so ``wr_ready`` in that
+cycle does not yet reflect it. When the write has to wait in the band, one more write can be
+accepted at the next edge, and it waits behind the first. The band holds at most these two writes,
+and every write takes effect and reaches its tile in acceptance order.
+
 ``wr_ready`` is 0 in these cases, and 1 otherwise:
 
 * while the core reset or the write-path reset is active,
-* while an order-breaking write is held in the west band, until its tile's write engine is idle,
-* while a load waits and no burst is open, so that the write engines go idle and the load can start,
-* from the cycle a load starts until a write accepted next can no longer reach a tile less than
-  N + 2 edges after the load did.
+* while an order-breaking write is held in the west band until its tile's write engine is idle,
+  except in the first cycle after its acceptance,
+* while a load waits and no burst is open, so that the write engines go idle and the load can
+  start, except in the first cycle after the load or the write that ended the last open burst was
+  accepted,
+* from the cycle after a load starts until a write accepted next can no longer reach a tile less
+  than N + 2 edges after the load did.
 
-A write that continues an open burst is never blocked by a waiting load, which waits for the
-burst to end.
+A write accepted at the end of one of these first cycles waits in the west band, behind the held
+write or until the load has started and can no longer collide with it. A write accepted after a load
+takes effect after it, unless a burst is open when the write reaches the band. A write that
+continues an open burst is never blocked by a waiting load, which waits for the burst to end.
 
 
 APB registers
@@ -434,12 +447,15 @@ order is free.
    * - A write and a load accepted at the same edge
      - The write takes effect first. If it opens or continues a burst, the load waits for the burst.
    * - A write that would reach a tile while a load reads its SRAMs
-     - Not possible. ``wr_ready`` is 0 from the load's start until writes can no longer collide.
+     - Not possible. A write accepted at the end of the cycle in which the load starts waits in the
+       west band, and ``wr_ready`` is 0 from then on until writes can no longer collide.
    * - A load accepted while a burst is open in any tile
      - The load waits until every burst has ended and every write engine is idle. Writes that
        continue the open bursts are accepted. ``op_loaded`` stays 0.
    * - A load waiting with no burst open
-     - ``wr_ready`` is 0 until the load has started and passed its SRAM reads.
+     - ``wr_ready`` is 0 until the load has started and passed its SRAM reads, from the second cycle
+       after the load, or the write that ended the last burst, was accepted. A write accepted at the
+       end of the first cycle waits in the west band and takes effect after the load.
    * - A load accepted while another executes
      - It waits behind the executing load.
    * - A load accepted while another waits
@@ -458,9 +474,10 @@ order is free.
      - The load, and a swap held behind it, wait until the burst ends or the core is reset.
        ``op_ready`` stays 0 during such a hold.
    * - A write that breaks the order of a burst
-     - ``ERR_ORDER`` is set and the open burst ends where it is. The write is accepted, held with
-       ``wr_ready`` = 0 until its tile's write engine is idle, and then starts a new burst at its
-       own row.
+     - ``ERR_ORDER`` is set and the open burst ends where it is. The write is accepted and held in
+       the west band until its tile's write engine is idle, and then starts a new burst at its own
+       row. ``wr_ready`` is 0 during the hold from the second cycle after the acceptance, and a
+       write accepted at the end of the first cycle waits behind the held one.
    * - Row 0 to a tile whose burst is open
      - An order break. The new burst starts at row 0 and is full, so it writes final column scales
        if its rows then arrive in order.

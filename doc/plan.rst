@@ -402,13 +402,13 @@ kit's scan flip-flop has none, so every reset inside is synchronous and active h
 
 Core reset
    ``twa_west`` stretches the synchronized ``rst_n`` so that the core reset ``rst`` lasts at least
-   64 cycles. A late reset ``rst_wr`` for the write path follows ``rst`` by 64 cycles, at both its
+   88 cycles. A late reset ``rst_wr`` for the write path follows ``rst`` by 88 cycles, at both its
    start and its end. Both reach all eight tiles through pipelined resets of equal depth, so every
    tile enters and leaves each reset in the same cycle. ``rst`` clears all control state: the west
    band, the spine's operand and load stages, the lanes and both valid flags, ``op_loaded``, the
    burst tracking (an open burst ends and its NaN marks stand), the core error bits, the counters,
-   the reduction and the east band. ``rst_wr`` clears the west band's write register and write
-   hold, the spine's write stages and every tile's write engine. SRAM contents and the stationary
+   the reduction and the east band. ``rst_wr`` clears the west band's write register and skid
+   entry, the spine's write stages and every tile's write engine. SRAM contents and the stationary
    data bits are kept.
 
 Accepted writes survive a core reset
@@ -440,9 +440,11 @@ path, ``rst`` elsewhere), to avoid a register behind a closed gate missing its r
 The input registers of the operand bus and the write port are gated by the registered
 ``op_ready`` and ``wr_ready`` alone, not by the accepted transfer, because the pins arrive too
 late for a gate's early clock. They therefore also load in cycles without a transfer. This is safe
-because a cycle with ``op_ready`` high never holds a swap in the operand register, and a cycle
-with ``wr_ready`` high never holds a write in the write register. Two assertions in ``twa_west``
-check both rules in every bench run.
+because a cycle with ``op_ready`` high never holds a swap in the operand register, and a write
+that cannot leave the write register in a cycle with ``wr_ready`` high moves to the write port's
+skid entry, which ``wr_ready`` allows only while that entry is empty or issuing. Assertions in
+``twa_west`` check these rules in every bench run, from the first edge after the core reset has
+taken effect.
 
 ``clk`` enters at the middle of the south edge and climbs the channel between tile columns 1 and 2
 to the centre of the spine. From there a balanced trunk feeds the top's registers and reaches each
@@ -582,9 +584,10 @@ Write engine drain
 
 Reset timing
    Between the start of ``rst`` and the start of ``rst_wr`` the write path must empty.
-   An order-breaking write may wait up to one drain (24 cycles) in the west band, then takes 5
-   cycles through the write register and the spine and one more drain (24 cycles), 53 cycles in
-   all, which leaves 11 cycles.
+   An order-breaking write may wait up to one drain (24 cycles) in the west band and then leaves
+   it. A second order-breaking write to the same tile, taken into the skid entry behind it, waits
+   for that write's drain (24 cycles), then takes 5 cycles through the write register and the
+   spine and one more drain (24 cycles), 77 cycles in all, which leaves 11 of the 88.
 
 Port budgets
    The budgets count from the mean clock arrival at the port registers, with 25 ps of setup
@@ -645,6 +648,16 @@ routed runs of the top: the west input registers' clock gates open on ``op_ready
 that and taken back: it gained the tile 10 ps after placement and 12 ps after the tree, but
 sign-off's register check of the routed tile found 12 of its registers without a partner in the
 RTL.
+
+Two changes followed the freeze, each for a stage margin or a sign-off miss. The lane rewrite came
+back (commit b21a91f) once the cause of the unpaired registers was found: its functions ended in
+``return``, which the check's first Verilog reader rejects, and the reader it fell back on names
+array registers as flat vectors. Its functions now assign their result to the function name. The
+write port's inputs now go straight into the write register, and acceptance is decided on the
+registered copy, with a skid entry for the write that arrives while ``wr_ready`` falls, because the
+port's ready logic behind the 300 ps input budget failed setup by 10.5 ps at sign-off of the top
+(run signoff-top-4) and by 25.3 ps in flat timing (run route-4). The skid entry lengthens the
+worst write-path drain after a core reset to 77 cycles, so both resets now last 88 cycles.
 From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and
 the commit gives it.
 
@@ -674,6 +687,9 @@ The top bench's runs cover these cases:
   and scale limits, and ``groups`` row and column loads over every group.
 * ``bursts`` covers order breaks after rows 0 and 8, a new row 0 right after row 8, partial bursts,
   interleaved bursts of two tiles, NaN marks and ``ERR_ORDER``.
+* ``order_breaks`` offers order-breaking writes back to back, behind a held break, while a load
+  waits, and in the cycle that ``wr_ready`` falls, reads every row back and checks that a clean
+  burst in one tile never waits.
 * ``holds`` covers unloaded swaps after reset and stale buffers swapped back in (NaN results,
   ``ERR_UNLOADED_SWAP``), an early swap behind a column load (the hold, the late results and
   ``ERR_EARLY_SWAP``), a load asked for between rows 15 and 16 of a burst (checked after the

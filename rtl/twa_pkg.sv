@@ -21,8 +21,8 @@ package twa_pkg;
   localparam int WR_DRAIN = 24;
   localparam int T_FILL_ROWS = 6;
   localparam int T_FILL_COLS_OFFSET = 6;
-  localparam int RESET_CYCLES = 64;
-  localparam int WR_RESET_DELAY = 64;
+  localparam int RESET_CYCLES = 88;
+  localparam int WR_RESET_DELAY = 88;
 
   // scan
   localparam int TILE_CHAINS = 8;

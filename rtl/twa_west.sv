@@ -61,7 +61,7 @@ module twa_west
 
   logic       rst_n_sync;
   logic       stretch_rst;
-  logic [5:0] stretch_count;
+  logic [6:0] stretch_count;
   logic [WR_RESET_DELAY-1:0] write_delay;
   logic       rst_stage;
   logic       rst_wr_stage;
@@ -78,12 +78,12 @@ module twa_west
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       stretch_rst <= 1'b1;
-      stretch_count <= 6'(RESET_CYCLES - 1);
+      stretch_count <= 7'(RESET_CYCLES - 1);
     end
     else begin
-      stretch_rst <= stretch_count != 6'd0;
-      if (stretch_count != 6'd0) begin
-        stretch_count <= stretch_count - 6'd1;
+      stretch_rst <= stretch_count != 7'd0;
+      if (stretch_count != 7'd0) begin
+        stretch_count <= stretch_count - 7'd1;
       end
     end
   end
@@ -151,21 +151,22 @@ module twa_west
 
   // Write input register
 
-  logic                  wr_accept;
+  logic                  w_offered;
+  logic                  w_loaded;
+  logic                  w_fresh;
+  logic                  w_pending;
+  logic                  w_yields;
   logic                  w_valid;
-  logic                  w_new;
-  logic                  w_held;
   logic [2:0]            w_tile;
   logic [4:0]            w_row;
   logic [3:0]            w_blk;
   logic [BLOCK_BITS-1:0] w_data;
   logic [1:0]            write_clock;
 
-  assign wr_accept = wr_valid & wr_ready;
-
-  // Opened by wr_ready alone, as the operand registers are by op_ready. A write held for an
-  // order break keeps wr_ready low until it leaves the register. Each half of the data has
-  // a gate of its own, beside its pins above and below the spine.
+  // The pins go straight into these registers, and every decision is taken on the registered
+  // copy. The gates open on wr_ready alone, so a write that cannot leave the register in a
+  // cycle with wr_ready high moves to the skid entry at that edge. Each half of the data has a
+  // gate of its own, beside its pins above and below the spine.
   for (genvar half = 0; half < 2; half++) begin : g_write
     twa_clock_gate u_gate (
       .clk         (clk),
@@ -180,14 +181,53 @@ module twa_west
   end
 
   always_ff @(posedge write_clock[0]) begin
-    if (rst_wr) begin
-      w_tile <= 3'd0;
-    end
-    else begin
-      w_tile <= wr_tile;
-    end
+    w_offered <= wr_valid;
+    w_tile <= wr_tile;
     w_row <= wr_row;
     w_blk <= wr_blk;
+  end
+
+  assign w_valid = w_loaded & w_offered;
+
+  // Skid entry
+  // It copies the input register at each edge with wr_ready high and a write in the register,
+  // which wr_ready allows only while the entry is empty or issuing. The copy holds a write
+  // when the register's write does not issue at that edge.
+
+  logic                  skid_valid;
+  logic                  skid_first;
+  logic                  skid_close;
+  logic                  skid_break;
+  logic [2:0]            skid_tile;
+  logic [4:0]            skid_row;
+  logic [3:0]            skid_blk;
+  logic [BLOCK_BITS-1:0] skid_data;
+  logic [1:0]            skid_clock;
+
+  logic w_first;
+  logic w_close;
+  logic w_break;
+
+  for (genvar half = 0; half < 2; half++) begin : g_skid
+    twa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (wr_ready & w_valid),
+      .test_enable (scan_en),
+      .gclk        (skid_clock[half])
+    );
+
+    always_ff @(posedge skid_clock[half]) begin
+      skid_data[half*BLOCK_BITS/2 +: BLOCK_BITS/2] <= w_data[half*BLOCK_BITS/2 +: BLOCK_BITS/2];
+    end
+  end
+
+  always_ff @(posedge skid_clock[0]) begin
+    skid_first <= w_first;
+    skid_close <= w_close;
+    skid_break <= w_break;
+    skid_tile <= w_tile;
+    skid_row <= w_row;
+    skid_blk <= w_blk;
   end
 
   // Burst tracking
@@ -203,12 +243,21 @@ module twa_west
   // classify the write in the input register
   logic w_continue;
   logic w_break_found;
-  logic w_break;
-  logic w_proceed;
+  logic w_first_kept;
+  logic w_close_kept;
+  logic w_break_kept;
+  logic w_parked;
+  logic w_apply;
 
   assign w_continue = burst_open[w_tile] & (burst_blk[w_tile] == w_blk) & (burst_next[w_tile] == w_row);
   assign w_break_found = !w_continue & !((w_row == 5'd0) & !burst_open[w_tile]);
-  assign w_break = w_new ? w_break_found : w_held;
+
+  // A write takes effect in its first cycle in the register, unless it waits for a load
+  // that was accepted before it. Its classification is then kept.
+  assign w_apply = w_valid & w_pending & !w_parked;
+  assign w_first = w_pending ? !w_continue : w_first_kept;
+  assign w_close = w_pending ? (w_continue & burst_full[w_tile] & (w_row == 5'd31)) : w_close_kept;
+  assign w_break = w_pending ? w_break_found : w_break_kept;
 
   // drain counters of the tile write engines
   logic [TILES-1:0][4:0] drain;
@@ -223,8 +272,18 @@ module twa_west
 
   assign all_idle = &idle;
 
-  // hold an order break until its tile is idle
-  assign w_proceed = w_valid & (!w_break | idle[w_tile]);
+  // Issue the oldest write, the skid entry first. An order break waits until its tile is
+  // idle, and no write leaves the band less than N + 2 edges after a load did.
+  logic       window_clear;
+  logic       skid_issue;
+  logic       w_issue;
+  logic       write_issue;
+  logic [2:0] issue_tile;
+
+  assign skid_issue = skid_valid & (!skid_break | idle[skid_tile]) & window_clear;
+  assign w_issue = w_valid & !skid_valid & !w_parked & (!w_break | idle[w_tile]) & window_clear;
+  assign write_issue = skid_issue | w_issue;
+  assign issue_tile = skid_valid ? skid_tile : w_tile;
 
   // next burst state
   logic [TILES-1:0] open_next;
@@ -238,7 +297,7 @@ module twa_west
       full_next[t] = burst_full[t];
       blk_next[t] = burst_blk[t];
       row_next[t] = burst_next[t];
-      if (w_valid && w_new && (w_tile == 3'(t))) begin
+      if (w_apply && (w_tile == 3'(t))) begin
         open_next[t] = w_row != 5'd31;
         full_next[t] = w_continue ? burst_full[t] : (w_row == 5'd0);
         blk_next[t] = w_blk;
@@ -262,22 +321,28 @@ module twa_west
     end
   end
 
-  // write register state
+  // write register and skid state
   always_ff @(posedge clk) begin
     if (rst_wr) begin
-      w_valid <= 1'b0;
-      w_new <= 1'b0;
-      w_held <= 1'b0;
+      w_loaded <= 1'b0;
+      w_pending <= 1'b0;
+      skid_valid <= 1'b0;
     end
-    else if (wr_accept) begin
-      w_valid <= 1'b1;
-      w_new <= 1'b1;
-      w_held <= 1'b0;
+    else if (wr_ready) begin
+      w_loaded <= 1'b1;
+      w_pending <= 1'b1;
+      skid_valid <= w_valid & !w_issue;
     end
     else begin
-      w_valid <= w_valid & !w_proceed;
-      w_new <= 1'b0;
-      w_held <= w_valid & w_break & !w_proceed;
+      w_loaded <= w_loaded & !w_issue;
+      w_pending <= w_pending & !w_apply;
+      skid_valid <= skid_valid & !skid_issue;
+    end
+    w_fresh <= wr_ready;
+    if (w_pending) begin
+      w_first_kept <= w_first;
+      w_close_kept <= w_close;
+      w_break_kept <= w_break;
     end
   end
 
@@ -286,7 +351,7 @@ module twa_west
 
   always_comb begin
     for (int t = 0; t < TILES; t++) begin
-      if (w_proceed && (w_tile == 3'(t))) begin
+      if (write_issue && (issue_tile == 3'(t))) begin
         drain_next[t] = 5'(WR_DRAIN - 1);
       end
       else if (drain[t] != 5'd0) begin
@@ -314,10 +379,11 @@ module twa_west
   // the first spine stage see no burst logic in front of their inputs.
   logic send_clock;
 
-  // A held write is taken early and again when it proceeds, with the same values.
+  // The oldest write is taken in every cycle that the band holds one, and again until it
+  // issues, with the same values.
   twa_clock_gate u_gate_send (
     .clk         (clk),
-    .enable      (w_valid | rst_wr),
+    .enable      (w_valid | skid_valid | rst_wr),
     .test_enable (scan_en),
     .gclk        (send_clock)
   );
@@ -328,17 +394,26 @@ module twa_west
         out_write_valid[t] <= 1'b0;
       end
       else begin
-        out_write_valid[t] <= w_proceed & (w_tile == 3'(t));
+        out_write_valid[t] <= write_issue & (issue_tile == 3'(t));
       end
     end
   end
 
   always_ff @(posedge send_clock) begin
-    out_write_first <= w_new ? !w_continue : 1'b1;
-    out_write_close <= w_new & w_continue & burst_full[w_tile] & (w_row == 5'd31);
-    out_write_row <= w_row;
-    out_write_blk <= w_blk;
-    out_write_data <= w_data;
+    if (skid_valid) begin
+      out_write_first <= skid_first;
+      out_write_close <= skid_close;
+      out_write_row <= skid_row;
+      out_write_blk <= skid_blk;
+      out_write_data <= skid_data;
+    end
+    else begin
+      out_write_first <= w_first;
+      out_write_close <= w_close;
+      out_write_row <= w_row;
+      out_write_blk <= w_blk;
+      out_write_data <= w_data;
+    end
   end
 
   // Loads
@@ -353,6 +428,7 @@ module twa_west
   logic       in_held;
   logic       op_proceed;
   logic       proceed_load;
+  logic       load_before;
   logic       can_start;
   logic       start_pending;
   logic       start_input;
@@ -368,8 +444,13 @@ module twa_west
   assign op_proceed = in_valid & !in_held;
   assign proceed_load = op_proceed & in_has_load;
 
+  // A write accepted after a load that waits with no burst open takes effect after the load
+  // has started. A load and a write accepted at the same edge keep the write first.
+  assign load_before = load_pending | (in_valid & !in_new & in_has_load);
+  assign w_parked = w_pending & !rst & (w_fresh ? (load_before & !any_open) : w_yields);
+
   // start rules
-  assign can_start = !any_open & all_idle & !w_valid & (fill_count == 5'd0);
+  assign can_start = !any_open & all_idle & !(w_valid & !w_parked) & !skid_valid & (fill_count == 5'd0);
   assign start_pending = load_pending & can_start;
   assign start_input = !load_pending & proceed_load & can_start;
   assign load_start = start_pending | start_input;
@@ -441,6 +522,12 @@ module twa_west
       pending_kind <= in_load == LOAD_COLUMNS;
       pending_sel <= in_sel;
     end
+  end
+
+  // release parked writes and track the write collision window
+  always_ff @(posedge clk) begin
+    w_yields <= w_parked & !load_start;
+    window_clear <= (block_next == 5'd0) & (block_count == 5'd0);
   end
 
   // Active and shadow buffers
@@ -559,8 +646,9 @@ module twa_west
   end
 
   // Ready and loaded outputs
-  // The pins reach these registers, and the operand control registers above, through a few
-  // gates only. What depends on the state alone is formed first, and the pins come last.
+  // The operand pins reach these registers, and the operand control registers above, through
+  // a few gates only. What depends on the state alone is formed first, and the pins come
+  // last. The write pins reach no register but the input register.
 
   logic op_is_load;
   logic ready_base;
@@ -577,84 +665,46 @@ module twa_west
   assign loaded_state = !rst_stage & shadow_next & (fill_next <= 5'd1) & !pending_next & !in_held;
   assign loaded_next = loaded_state & !(op_valid & op_ready & (op_swap | op_is_load));
 
-  // open bursts of the other tiles
-  logic [TILES-1:0] others_open;
-  logic             held_next;
-  logic             waiting_state;
-  logic             write_base;
-  logic             idle_ok;
-  logic             idle_ok_load;
-  logic             write_accept;
-  logic             load_accept;
-  logic             write_next;
+  // The write port closes a cycle after a write that must wait reaches the input register,
+  // so the write accepted meanwhile enters behind it and the skid entry takes the older one.
+  // It stays closed while a write that will be left in the band is an order break whose
+  // tile is not idle, while a load waits with no burst open, and while a load reads.
+  logic       waiting_state;
+  logic       skid_next_valid;
+  logic       skid_next_break;
+  logic [2:0] skid_next_tile;
+  logic       input_stays;
+  logic       held_next;
+  logic       write_next;
 
-  always_comb begin
-    for (int t = 0; t < TILES; t++) begin
-      others_open[t] = |(open_next & ~(TILES'(1) << t));
-    end
-  end
-
-  assign held_next = w_valid & w_break & !w_proceed;
   assign waiting_state = pending_next | (in_held & in_has_load);
-  assign write_base = !rst_stage & !rst_wr_stage & !(held_next & (drain_next[w_tile] != 5'd0))
-                    & (block_next == 5'd0);
 
-  // A write keeps the port open when it continues the burst of the last write or starts a
-  // fresh burst at row 0, unless a waiting load then finds no burst open. A continuation
-  // of another tile's burst closes the port for one cycle, because a full check against
-  // every tile is too deep behind the port's input delay.
-  logic       last_open;
-  logic [3:0] last_blk;
-  logic [4:0] last_row;
-  logic       last_closes;
-  logic       continues_last;
-  logic       fresh_start;
-  logic       accept_ok;
-  logic       accept_ok_load;
+  assign skid_next_valid = wr_ready ? (w_valid & !w_issue) : (skid_valid & !skid_issue);
+  assign skid_next_break = wr_ready ? w_break : skid_break;
+  assign skid_next_tile = wr_ready ? w_tile : skid_tile;
+  assign input_stays = !wr_ready & w_valid & !w_issue & !skid_next_valid;
 
-  assign last_open = open_next[w_tile];
-  assign last_blk = blk_next[w_tile];
-  assign last_row = row_next[w_tile];
-  assign last_closes = (last_row == 5'd31) & !others_open[w_tile];
-  assign continues_last = last_open & (wr_tile == w_tile) & (wr_blk == last_blk) & (wr_row == last_row);
-
-  logic [TILES-1:0] tile_select;
-
-  always_comb begin
-    for (int t = 0; t < TILES; t++) begin
-      tile_select[t] = wr_tile == 3'(t);
-    end
-  end
-
-  assign fresh_start = (|(tile_select & ~open_next)) & (wr_row == 5'd0);
-
-  assign accept_ok = (continues_last & !(waiting_state & last_closes)) | fresh_start;
-  assign accept_ok_load = (continues_last & !last_closes) | fresh_start;
-
-  assign idle_ok = !(waiting_state & !(|open_next));
-  assign idle_ok_load = |open_next;
-
-  // accepts at the pins
-  assign write_accept = wr_valid & wr_ready;
-  assign load_accept = op_valid & op_ready & op_is_load;
-
-  // the write accept selects last
-  logic write_idle;
-  logic write_taken;
-
-  assign write_idle = write_base & (load_accept ? idle_ok_load : idle_ok);
-  assign write_taken = write_base & (load_accept ? accept_ok_load : accept_ok);
-  assign write_next = write_accept ? write_taken : write_idle;
+  assign held_next = (skid_next_valid & skid_next_break & (drain_next[skid_next_tile] != 5'd0))
+                   | (input_stays & w_break & (drain_next[w_tile] != 5'd0));
+  assign write_next = !rst_stage & !rst_wr_stage & !held_next & (block_next == 5'd0)
+                    & !(waiting_state & !(|open_next));
 
   logic loaded_before;
 
-  // The input registers' clock gates rely on these two rules
+  // Checks begin once the reset has reached the band, because every register may start at
+  // any value.
+  logic reset_arriving;
+
+  assign reset_arriving = !rst_n | !rst_n_sync | stretch_rst | rst_stage;
+
+  // The input registers' clock gates rely on these rules
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && !reset_arriving) begin
       assert (!(op_ready & in_held));
     end
-    if (!rst_wr) begin
-      assert (!(wr_ready & w_valid & !w_proceed));
+    if (!rst_wr && !reset_arriving) begin
+      assert (!(wr_ready & skid_valid & !skid_issue));
+      assert (!(wr_ready & w_valid & w_parked));
     end
   end
 
@@ -672,7 +722,7 @@ module twa_west
   assign error_set[ERR_EARLY_SWAP] = in_new & in_held;
   assign error_set[ERR_UNLOADED_SWAP] = in_new & in_swap & loads_idle & !loaded_before;
   assign error_set[ERR_LOAD_CODE] = in_new & (in_load == 2'd3);
-  assign error_set[ERR_ORDER] = w_valid & w_new & w_break_found;
+  assign error_set[ERR_ORDER] = w_apply & w_break_found;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -693,7 +743,7 @@ module twa_west
   twa_counter u_write_count (
     .clk       (clk),
     .rst       (rst),
-    .increment (w_valid & w_new),
+    .increment (w_fresh & w_valid),
     .count     (write_count)
   );
 
