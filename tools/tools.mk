@@ -14,6 +14,10 @@ layout = laypnr -threads $(THREADS) -exit $(1)
 ROUTED_REPAIR := $(abspath tools/routed_repair.tcl)
 export ROUTED_REPAIR
 
+# Repair aims, sourced wherever a stage reads the constraints
+REPAIR_AIM := $(abspath tools/repair_aim.tcl)
+export REPAIR_AIM
+
 # Simulation: $(call simulate,FILE_LIST,TOP)
 simulate = poppy sim --threads $(THREADS) --build-threads $(THREADS) -f $(1) --top $(2)
 
