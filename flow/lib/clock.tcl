@@ -119,3 +119,243 @@ proc report_clock_tree {stage corners} {
   }
   close $file
 }
+
+# Move each clock gate to the middle of the registers it drives
+# Placement pulls a gate towards its enable logic, up to 60 um from its
+# registers, and the tree then reaches the gated registers up to 90 ps after
+# the others.
+proc place_gates_at_sinks {} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm GCLK]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lassign [iterm_location $iterm] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  puts "clock: $moved clock gates moved to their registers"
+}
+
+# Clock arrival at a pin at one corner, midway between early and late, in ps
+proc clock_arrival_at {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $pin]]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "clock: no rising clock arrival at $pin"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Registers below a net, through the tree's buffers
+proc registers_below {net} {
+  set pins {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        lappend pins [iterm_name $iterm]
+      } elseif {[string match BUF* $master]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $pins
+}
+
+# Nets above a pin, each with its driver's output, up to the clock port
+proc nets_above {iterm} {
+  set found {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other getIoType] eq "OUTPUT"} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    lappend found $net [iterm_name $driver]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $found
+}
+
+# Mean clock arrival of a sample of registers
+proc mean_arrival {pins corner} {
+  set step [expr {max(1, [llength $pins] / 16)}]
+  set times {}
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    lappend times [clock_arrival_at [lindex $pins $index] $corner]
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Insertion delays of the hardened blocks at one corner, by block name
+proc block_insertions {corner} {
+  global block_libs
+  set insertions {}
+  foreach lib_file [dict get $block_libs $corner] {
+    set channel [open $lib_file]
+    set text [read $channel]
+    close $channel
+    if {![regexp {\n\s*cell\s*\(\s*"?(\w+)"?\s*\)} $text -> name]} {
+      error "clock: no cell in $lib_file"
+    }
+    dict set insertions $name [block_insertion $lib_file]
+    puts [format "clock: %s inserts %.1f ps at %s" $name [dict get $insertions $name] $corner]
+  }
+  return $insertions
+}
+
+# Insertion delay of a hardened block at a clock slew of 30 ps
+# Midway between the earliest and latest register, from the block's own
+# Liberty view, which the tree builder also reads.
+proc block_insertion {lib_file} {
+  set channel [open $lib_file]
+  set text [read $channel]
+  close $channel
+  set times {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set pattern [format {timing_type : %s;\s*cell_rise\((\w+)\) \{\s*values\("([^"]*)"\)} $kind]
+    if {![regexp $pattern $text -> template values]} {
+      error "clock: no $kind in $lib_file"
+    }
+    set pattern [format {lu_table_template\(%s\) \{[^\}]*index_1\("([^"]*)"\)} $template]
+    if {![regexp $pattern $text -> index]} {
+      error "clock: no template $template in $lib_file"
+    }
+    lappend times [interpolate [split $index ,] [split $values ,] 30.0]
+  }
+  return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+}
+
+proc interpolate {xs ys x} {
+  for {set i 1} {$i < [llength $xs]} {incr i} {
+    set x1 [lindex $xs $i]
+    if {$x <= $x1 || $i == [llength $xs] - 1} {
+      set x0 [lindex $xs [expr {$i - 1}]]
+      set y0 [lindex $ys [expr {$i - 1}]]
+      set y1 [lindex $ys $i]
+      return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+    }
+  }
+}
+
+# Balance clock gates and hardened blocks against the registers' mean
+# The tree builder counts a gate as a register, while the weak gate and the
+# buffers below it add 60 to 120 ps, and it left the tiles' clock pins 80 ps
+# apart. A gate or block whose registers come later than the mean by more than
+# the tolerance moves to the net above that is early by about the difference;
+# one that comes earlier gets a buffer in front of its clock pin.
+proc balance_clock_gates {corner tolerance rounds delay_buffer insertions} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    balance_round $corner $tolerance $delay_buffer $insertions
+  }
+}
+
+proc balance_round {corner tolerance delay_buffer insertions} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set target [mean_clock_arrival clk $corner]
+  set tapped 0
+  set delayed 0
+  set sinks 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} {
+      set registers [registers_below [[$inst findITerm GCLK] getNet]]
+      if {[llength $registers] == 0} {
+        continue
+      }
+      set clock_pin [$inst findITerm CLK]
+      set late [expr {[mean_arrival $registers $corner] - $target}]
+    } elseif {[$master isBlock] && [dict exists $insertions [$master getName]]} {
+      set clock_pin [$inst findITerm clk]
+      set late [expr {[clock_arrival_at [iterm_name $clock_pin] $corner] \
+        + [dict get $insertions [$master getName]] - $target}]
+    } else {
+      continue
+    }
+    incr sinks
+    if {$late > $tolerance} {
+      incr tapped [tap_higher $clock_pin $late $corner]
+    } elseif {$late < -$tolerance} {
+      incr delayed [delay_pin $clock_pin $late $tolerance $delay_buffer $corner]
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "clock: %d of %d gates and blocks tapped higher, %d delayed; mean register latency %.1f before, %.1f after" \
+    $tapped $sinks $delayed $target [mean_clock_arrival clk $corner]]
+}
+
+# Put buffers in front of a clock pin until it is no more than the tolerance early
+proc delay_pin {clock_pin late tolerance delay_buffer corner} {
+  set name [iterm_name $clock_pin]
+  lassign [iterm_location $clock_pin] x y
+  set early [expr {-$late}]
+  set count 0
+  while {$early > $tolerance && $count < 6} {
+    set before [clock_arrival_at $name $corner]
+    insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $name] \
+      -location [list $x $y] -buffer_name clock_delay -net_name clock_delay
+    estimate_parasitics -placement
+    set early [expr {$early - ([clock_arrival_at $name $corner] - $before)}]
+    incr count
+  }
+  puts [format "clock: %s %.1f ps early, %d buffers, %.1f ps left" $name [expr {-$late}] $count $early]
+  return $count
+}
+
+# Move a clock pin to the net above that is early by about the given time
+proc tap_higher {clock_pin late corner} {
+  set now [clock_arrival_at [iterm_name $clock_pin] $corner]
+  set best NULL
+  set best_error $late
+  foreach {net driver} [nets_above $clock_pin] {
+    set early [expr {$now - [clock_arrival_at $driver $corner]}]
+    if {abs($early - $late) < $best_error} {
+      set best $net
+      set best_early $early
+      set best_error [expr {abs($early - $late)}]
+    }
+  }
+  if {$best eq "NULL" || $best eq [$clock_pin getNet]} {
+    return 0
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  puts [format "clock: %s %.1f ps late, tapped %.1f ps higher on %s" [iterm_name $clock_pin] $late \
+    $best_early [$best getName]]
+  return 1
+}

@@ -61,6 +61,9 @@ proc read_timing {sdc} {
   read_sdc $sdc
   source $rc_file
   set_dont_use $repair_dont_use_cells
+  if {[info exists ::env(REPAIR_AIM)]} {
+    source $::env(REPAIR_AIM)
+  }
 }
 
 # Read the constraints again on the present wires

@@ -10,9 +10,15 @@ read_timing $::env(SDC)
 source [file join $::env(FLOW_DIR) $::env(LEVEL) clock.tcl]
 estimate_parasitics -placement
 
+# Move the clock gates to their registers
+if {$gates_at_registers} {
+  place_gates_at_sinks
+  detailed_placement
+}
+
 # Build the tree without the SRAMs
 set detached [detach_clock_pins $tree_detached_masters]
-set tree_options [list -max_skew $tree_max_skew -apply_ndr none]
+set tree_options [list -max_skew $tree_max_skew -apply_ndr none -buf_list $tree_buffers]
 if {[info exists tree_max_sink_slew]} {
   lappend tree_options -max_sink_slew $tree_max_sink_slew
 }
@@ -28,6 +34,10 @@ source [file join $::env(FLOW_DIR) $::env(LEVEL) clock.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 time_ports $::env(SDC)
+if {$gate_balance_rounds > 0} {
+  balance_clock_gates SS $gate_tolerance $gate_balance_rounds $macro_clock_buffer [block_insertions SS]
+  time_ports $::env(SDC)
+}
 report_clock_tree tree $timing_corners
 report_slack tree $timing_corners
 

@@ -40,8 +40,15 @@ set timing_corners {SS FF}
 
 # Clock tree and repair after it
 set tree_detached_masters {fakeram_256x128 fakeram7_256x32}
-set macro_clock_buffer BUFx12f_ASAP7_75t_R
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set tree_max_skew 25
+# Low-threshold buffers took the tree from 322 to 224 ps of latency at SS,
+# which the top's whole tree waits for. Its gates sit among their registers.
+set tree_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set gates_at_registers 0
+set gate_balance_rounds 0
+set gate_tolerance 10
 set hold_margin 10
 
 # Routing

@@ -50,6 +50,9 @@ set derate_late 1.05
 set port_buffer BUFx4_ASAP7_75t_R
 set reset_ports {rst_n presetn}
 set setup_margins {place 60 cts 35 grt 15}
+# The die has over four times the cells' area free, so repair may spend area
+# for slack at a higher price than the default.
+set repair_area_per_period 20
 set max_utilization 85
 
 # Scan chains by clock, flip-flops ordered in bands of eight rows
@@ -64,7 +67,16 @@ set timing_corners {SS FF}
 
 # Clock tree and repair after it
 set tree_detached_masters {}
-set macro_clock_buffer BUFx12f_ASAP7_75t_R
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set tree_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# Placement leaves clock gates up to 60 um from their registers, beside their
+# enable logic. The tree builder counts a gate as one register, so the gated
+# registers came up to 90 ps after the others: each gate whose registers are
+# later than the mean by more than the tolerance is tapped higher in the tree.
+set gates_at_registers 1
+set gate_balance_rounds 2
+set gate_tolerance 10
 # The tree builder keeps about 90 ps of its skew limit back for legalizing and
 # routing. Under 25 ps it had no room left and built a tree of 390 to 850 ps;
 # at 60 ps the tree took 310 to 730 ps, with 20 ps less skew.
