@@ -121,9 +121,10 @@ proc buffer_logic_inputs {buffer_cell} {
 # Repair slew and load limits, the scan enable's net too
 # The constraints hold scan_en at 0, so that repair sees no slew on its net.
 # The case analysis is lifted for the limits alone. The margins leave room for
-# the routes, which no later repair of this net sees.
+# the routes, which no repair after the tree sees.
 proc repair_limits {max_utilization} {
   global scan_enable_port
+  unset_dont_touch [get_nets [buffer_tree_nets $scan_enable_port]]
   unset_case_analysis [get_ports $scan_enable_port]
   repair_design -slew_margin 20 -cap_margin 20 -max_utilization $max_utilization
   set_case_analysis 0 [get_ports $scan_enable_port]
@@ -185,4 +186,41 @@ proc finish_stage {name} {
   puts $file [format "%-12s %8.1f s" $name $seconds]
   close $file
   puts [format "%s: %.1f s" $name $seconds]
+}
+
+# Write the worst slew on the reset and scan-enable nets
+# The scan enable's case analysis is lifted, as sign-off's electrical check
+# sees it in every mode.
+proc report_control_slews {stage ports limit} {
+  global scan_enable_port
+  unset_case_analysis [get_ports $scan_enable_port]
+  set file [open [report_path $stage.control.txt] w]
+  puts $file "port\tpins\tworst_ps\tover_${limit}_ps\tworst_pin"
+  set total_over 0
+  foreach port $ports {
+    set worst 0.0
+    set worst_pin ""
+    set count 0
+    set over 0
+    foreach net [buffer_tree_nets $port] {
+      foreach pin [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"] {
+        set slew [get_property $pin slew_max]
+        incr count
+        if {$slew > $limit} {
+          incr over
+        }
+        if {$slew > $worst} {
+          set worst $slew
+          set worst_pin [get_full_name $pin]
+        }
+      }
+    }
+    puts $file [format "%s\t%d\t%.1f\t%d\t%s" $port $count $worst $over $worst_pin]
+    puts [format "%s: %s worst slew %.1f ps at %s, %d of %d pins over %s ps" \
+      $stage $port $worst $worst_pin $over $count $limit]
+    incr total_over $over
+  }
+  close $file
+  set_case_analysis 0 [get_ports $scan_enable_port]
+  return $total_over
 }

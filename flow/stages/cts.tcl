@@ -41,6 +41,13 @@ if {$gate_balance_rounds > 0} {
 report_clock_tree tree $timing_corners
 report_slack tree $timing_corners
 
+# Repair slew and load again on the moved cells and the scan enable
+# In route-4 nine scan-enable pins of the top saw 0.49 ns of slew at sign-off
+# after the tree and hold repair had moved their registers.
+repair_limits $max_utilization
+detailed_placement
+estimate_parasitics -placement
+
 # Repair hold, setup and hold again, at both corners
 # Setup repair is taken back where it costs hold slack, so hold is mended
 # first: at the top that took the worst setup slack on global routes from
@@ -54,6 +61,7 @@ check_placement -verbose
 report_clock_tree cts $timing_corners
 report_setup cts
 report_slack cts $timing_corners
+report_control_slews cts $control_ports $control_slew_aim
 
 write_db [stage_path cts.odb]
 finish_stage cts

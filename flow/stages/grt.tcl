@@ -33,6 +33,7 @@ time_ports $::env(SDC)
 check_placement -verbose
 report_setup grt
 report_slack grt $timing_corners
+report_control_slews grt $control_ports $control_slew_aim
 
 write_db [stage_path grt.odb]
 finish_stage grt

@@ -19,6 +19,10 @@ set pin_layer M5
 set signal_layers M2-M6
 set clock_layers M4-M6
 set scan_enable_port scan_en
+# Reset and scan-enable nets whose slew each stage reports, with the aim
+# that leaves a fifth of the cells' 320 ps limit to the routes
+set control_ports {scan_en rst rst_wr}
+set control_slew_aim 256
 
 # Placement
 set place_density 0.55

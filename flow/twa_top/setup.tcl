@@ -31,6 +31,10 @@ set control_height 40.0
 set signal_layers M2-M7
 set clock_layers M4-M7
 set scan_enable_port scan_en
+# Reset and scan-enable nets whose slew each stage reports, with the aim
+# that leaves a fifth of the cells' 320 ps limit to the routes
+set control_ports {scan_en rst_n presetn}
+set control_slew_aim 256
 
 # Power grid above M6
 # M8 and M9 carry no signals. The M8 offset balances the distance from the
