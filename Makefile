@@ -184,6 +184,7 @@ clean-tile:
 clean-top:
 	rm -rf $(TOP)
 
+include flow/handoff.mk
 include tests/floorplan.mk
 
 # Checks run in continuous integration
