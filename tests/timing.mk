@@ -6,7 +6,7 @@ RC_TABLE := $(FLOW_DIR)/tech/rc_fit.tcl
 FLAT_CASE := tests/cases/flat_bad
 TIMING_THREADS ?= 4
 
-TIMING_TARGETS := fit-rc fit-rc-bad flat-timing flat-timing-SS flat-timing-FF flat-timing-bad \
+TIMING_TARGETS := clock-report fit-rc fit-rc-bad flat-timing flat-timing-SS flat-timing-FF flat-timing-bad \
   rc-correlation rc-correlation-twa_tile rc-correlation-twa_top rc-correlation-bad
 .PHONY: $(TIMING_TARGETS)
 $(TIMING_TARGETS): override THREADS := $(TIMING_THREADS)
@@ -145,3 +145,21 @@ flat-timing-bad: $(TECH_DIR)/tech.tcl
 	    || { echo "flat-timing-bad: $$name failed for another reason"; exit 1; }; \
 	  grep 'FAIL' $(FLAT_DIR)/case_$$name.log; done
 	@echo "flat-timing-bad: failed as expected"
+
+# Clock arrival at the registers after the tree and on the routed database
+CLOCK_DIR := $(BUILD)/clock
+CLOCK_REPORTS := $(foreach level,$(LEVELS),$(foreach stage,cts final,$(foreach corner,SS FF,\
+  $(CLOCK_DIR)/$(level).$(stage).$(corner).txt)))
+wires_cts := placement
+wires_final := extracted
+
+.PHONY: clock-report
+clock-report: $(CLOCK_REPORTS)
+
+$(CLOCK_DIR)/%.txt: $(TECH_DIR)/tech.tcl
+	@mkdir -p $(@D)
+	@set -- $(subst ., ,$*); test -f $(BUILD)/$$1/$$2.odb || { echo "clock_report: missing $(BUILD)/$$1/$$2.odb"; exit 1; }; \
+	  LEVEL=$$1 DATABASE=$(BUILD)/$$1/$$2.odb SDC=constraints/$$1.func.sdc CORNER=$$3 \
+	  WIRES=$$(case $$2 in cts) echo $(wires_cts);; *) echo $(wires_final);; esac) REPORT=$@ \
+	  BLOCK_VIEWS=$(TILE)/views $(call layout,scripts/clock_report.tcl) > $(@:.txt=.log) 2>&1; \
+	  status=$$?; grep '^clock_report' $(@:.txt=.log); exit $$status
