@@ -2,50 +2,242 @@
 Malegaon-TWA integration notes
 ==============================
 
-You receive ``twa_top`` as one hardened block. It contains eight hardened ``twa_tile`` blocks and
-48 SRAM macros, and it has one core clock, one APB clock and two resets. These notes say what your
-chip must provide and what the masters on the operand bus and the write port must do. The ports
-and registers are in *Malegaon-TWA ports and registers* and the design in *Malegaon-TWA
-specification*.
+You receive ``twa_top`` as one hardened block for ASAP7. It contains eight hardened ``twa_tile``
+blocks and 48 SRAM macros, runs its core clock ``clk`` at 741 ps (1.35 GHz at SS) and its APB
+clock ``pclk`` at 10 ns, and has two resets. Your chip places 256 copies of it. These notes give
+what each copy needs from the chip around it. The ports and registers are specified in
+*Malegaon-TWA ports and registers* and the design in *Malegaon-TWA specification*.
+
+Each figure names the run that made it. The layout figures come from run route-5 (the tile laid
+out at commit ec7f54c, the top at commit 4df06ac, with the same tile inputs). Where a figure comes
+from sign-off and route-5's own sign-off run is not yet recorded here, the figure is that of
+route-4 (runs signoff-tile-4 and signoff-top-4).
+
+
+Outline and pins
+================
+
+The block is a rectangle of 721.548 x 394.2 um, a whole number of placement sites (0.054 um) and
+rows (0.27 um). The tiles stand in two rows of four about a west-east spine, and the north edge
+has no pins. The abstract obstructs M1 to M9 over the whole outline, so none of your wires may
+cross the block, and your supply reaches it from above M9.
+
+.. list-table:: Outline (route-5, final DEF)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - Outline
+     - 721.548 x 394.2 um (284,434 um\ :sup:`2`)
+   * - Core inside the outline
+     - 2.16 um from every edge
+   * - Layers used inside
+     - signals M1 to M7, power M1, M2 and M4 to M9
+   * - Obstructed in the abstract
+     - M1 to M9, the whole outline
+
+Signal pins sit on the die edge. Pins on the west and east edges use the horizontal layers M4 and
+M6, and pins on the south edge the vertical layers M5 and M7. The floorplan fixes ``clk`` and the
+span of each group of pins. Within a span the flow places the pins anew in every layout, so take
+their exact places from the release's LEF.
+
+.. list-table:: Pin placement (route-5, final DEF)
+   :header-rows: 1
+   :widths: 10 36 12 42
+
+   * - Edge
+     - Pins
+     - Layers
+     - Position
+   * - West
+     - ``op_valid``, ``op_stream``, ``op_swap``, ``op_load``, ``op_sel``, ``op_ready``,
+       ``op_loaded``, ``wr_valid``, ``wr_tile``, ``wr_row``, ``wr_blk``, ``wr_ready`` (36 pins)
+     - M4, M6
+     - y = 195.0 to 199.0 um, beside the control logic at the middle of the spine (195.1 to
+       197.7 um used)
+   * - West
+     - ``op_data`` and ``wr_data`` (2,376 pins)
+     - M4, M6
+     - y = 112.0 to 282.0 um (123.0 to 271.0 um used), the low halves of both buses above the
+       control pins and the high halves below
+   * - East
+     - ``res_valid``, ``res_kind``, ``res_data`` (514 pins)
+     - M4
+     - y = 152.0 to 242.0 um beside the spine, in bit order (167.2 to 216.5 um used)
+   * - South
+     - ``clk``
+     - M5
+     - x = 360.78 um, the middle of the edge
+   * - South
+     - ``pclk``, ``rst_n``, ``presetn``, ``apb_*`` (84 pins)
+     - M5, M7
+     - x = 2.2 to 42.2 um, under the west band (30.7 to 42.2 um used)
+   * - South
+     - ``scan_en``, ``scan_in``, ``scan_out`` (153 pins)
+     - M5, M7
+     - anywhere on the edge, each top chain's pins near its ends (22.4 to 680.3 um used,
+       ``scan_en`` at x = 675.9 um)
+   * - Every edge
+     - ``VDD``, ``VSS``
+     - M9
+     - straps over the whole block (see Power)
 
 
 Clocks
 ======
 
-``clk`` runs at 741 ps and ``pclk`` at 10 ns. The two are asynchronous, so you may derive them in
-any way and with any phase. In scan shift every clock runs at 10 ns with ``scan_en`` = 1.
+``clk`` and ``pclk`` are asynchronous to each other, so you may derive them in any way and with any
+phase. Every path between them ends on a synchronizer or on handshake data held stable, and it is
+bounded to 741 ps inside the block.
 
-The port budgets count from the mean clock arrival at the top's port registers. You must clock
-the registers that drive the operand bus and the write port, and the registers that capture the
-results, so that they are clocked together with those port registers at SS and at FF. Feed
-``clk`` to the top's pin earlier than to those neighbours by the top's port-register insertion
-delay, and ``pclk`` likewise for the APB master. The delays are listed in *Malegaon-TWA ports and
-registers*, section Port timing (about 654 ps at SS and 364 ps at FF for ``clk`` in run route-2).
-The top treats each tile the same way.
+The port budgets count from the block's mean clock arrival, not from its clock pin. The registers of
+your chip that drive the operand bus and the write port, and those that capture the results, must
+therefore be clocked at that mean arrival, at SS and at FF alike. Feed ``clk`` to the block's pin
+earlier than to those neighbours by the insertion delay below, and ``pclk`` likewise for the APB
+master. The delays differ between the corners, so a fixed delay that matches one corner leaves the
+other unbalanced, and your clock tree to the neighbours must track the block's tree from SS to FF.
+The top treats each of its tiles in the same way.
+
+.. list-table:: Mean clock arrival from the clock pin (binding, route-5)
+   :header-rows: 1
+   :widths: 12 10 10 68
+
+   * - Clock
+     - SS
+     - FF
+     - Register nearest the mean, at SS and at FF
+   * - ``clk``
+     - 450 ps
+     - 283 ps
+     - ``u_spine.south[2][3][12]``, ``u_west.in_data[1103]``
+   * - ``pclk``
+     - 54 ps
+     - 32 ps
+     - ``u_apb.apb_pslverr``, ``u_apb.scratch[5]``
+
+The delays were measured on the routed database of run route-5 in a timing session with one
+corner loaded, the block's functional constraints (a ``BUFx4_ASAP7_75t_R`` driving the pin) and
+parasitics extracted with the kit's rules, as the block's view stage does. The same session read
+route-4 within 6 ps of its sign-off figures (522 and 329 ps for ``clk``, 57 and 34 ps for ``pclk``
+in signoff-top-4). With an ideal edge at the pin instead, route-5 reads 419 and 272 ps for
+``clk`` and 42 and 26 ps for ``pclk``, so the driving buffer accounts for about 31 ps of the
+``clk`` delay at SS and 11 ps at FF. A new clock tree changes these delays, and the sign-off run
+of the release gives the values that bind.
+
+The mean is taken over every register of the clock in the top, and sign-off holds each port
+register within 37 ps of it at SS. The tiles' own registers do not count, because the top clocks
+each tile's pin early by the tile's insertion delay.
+
+
+Port timing
+===========
+
+The block was signed off against the budgets below, which are the delays outside the block. An
+input budget is the time from the mean clock arrival at the port registers (the launching edge of
+your register, once the clocks are balanced) to the moment the data is stable at the block's pin.
+An output budget is the time that your wiring and capturing register may take after the pin.
+Every minimum is 0, so your launching register must not change an input before that edge, and the
+block changes no output before it. The last column gives what remains for the block's own paths
+after the budget and the 25 ps of setup uncertainty, which the block carries, as it does the 8 ps
+of hold uncertainty.
+
+.. list-table:: Port budgets (sign-off limits and functional constraints)
+   :header-rows: 1
+   :widths: 34 10 14 14 28
+
+   * - Ports
+     - Clock
+     - Input max / min (ps)
+     - Output max / min (ps)
+     - Left inside the block at 741 ps
+   * - ``op_*``
+     - ``clk``
+     - 300 / 0
+     - 300 / 0
+     - 416 ps
+   * - ``wr_*``
+     - ``clk``
+     - 370 / 0
+     - 370 / 0
+     - 346 ps
+   * - ``res_*``
+     - ``clk``
+     -
+     - 330 / 0
+     - 386 ps
+   * - ``apb_*``
+     - ``pclk``
+     - 4,000 / 0
+     - 4,000 / 0
+     - 5,975 ps at 10 ns
+   * - ``scan_in[74:0]``, ``scan_out[74:0]``, functional mode
+     - ``clk``
+     - 300 / 0
+     - 300 / 0
+     - quiet in this mode
+   * - ``scan_in[75]``, ``scan_out[75]``, functional mode
+     - ``pclk``
+     - 4,000 / 0
+     - 4,000 / 0
+     - quiet in this mode
+   * - Every signal port, scan shift
+     - its own, 10 ns
+     - 4,000 / 0
+     - 4,000 / 0
+     -
+   * - ``rst_n``, ``presetn``
+     - none
+     - at most 741 ps to the synchronizer, hold cut
+     -
+     -
+
+Each input is timed with a ``BUFx4_ASAP7_75t_R`` driving it and each output with 5 fF of load, so
+drive the pins at least that strongly and keep your load on an output near 5 fF, or time the
+interface with your own values against the block's Liberty. Every output except ``scan_out`` comes
+straight from a flip-flop. The write inputs go straight into a register, and the operand inputs
+reach their registers through a few gates.
 
 
 Resets
 ======
 
-``rst_n`` and ``presetn`` are active low and asynchronous, and each may be used alone. Every reset
-inside is synchronous, so ``clk`` must run while ``rst_n`` is low and ``pclk`` while ``presetn`` is
-low. Hold each reset low for at least three cycles of its own clock so that its synchronizer
-catches it. A longer pulse is stretched inside, so you need not time it.
+``rst_n`` and ``presetn`` are active low and asynchronous, and each may be used alone. Each passes
+a two-stage synchronizer in its own clock domain, and every reset inside is synchronous, so ``clk``
+must run while ``rst_n`` is low and ``pclk`` while ``presetn`` is low. Hold each reset low for at
+least three cycles of its own clock so that its synchronizer catches it. A longer pulse is
+stretched inside, so you need not time it.
 
-After ``rst_n``, wait for the ports instead of counting cycles. ``op_ready`` rises first, when the
-core reset ends, and ``wr_ready`` rises later, when the write-path reset ends. Both reset lengths
-are derived in *Malegaon-TWA specification*, section Sizes and margins. You can offer a transfer or
-a write in the first cycle in which its ready is high.
+The core reset ``rst`` lasts at least 88 cycles from the synchronized release of ``rst_n``, and a
+write-path reset follows it by 88 cycles at both its start and its end, so that every write
+accepted before the reset is still completed. ``op_ready`` rises when the core reset ends and
+``wr_ready`` when the write-path reset ends. Wait for the ready ports rather than counting cycles.
 
-A core reset keeps the weights and scales in the SRAMs, and it completes every write that was
-accepted before it. It makes both stationary blocks of every lane invalid, so you must load and
-wait for ``op_loaded`` before the first swap. Results still owed when the reset starts may be lost.
-Any result that leaves is correct and belongs to the next transfer in acceptance order, so your
+.. list-table:: Core reset sequence (RTL of commit ec7f54c, simulated)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - Edges of ``clk``
+   * - ``rst_n`` low, ``op_ready`` and ``wr_ready`` fall
+     - 4 edges after the first edge that samples ``rst_n`` low
+   * - ``rst_n`` high, ``op_ready`` rises
+     - 91 edges after the first edge that samples ``rst_n`` high
+   * - ``wr_ready`` rises
+     - 88 edges after ``op_ready`` (179 after that first edge)
+
+On the APB side ``apb_pready`` is 0 while ``presetn`` is asserted, and an access that starts in the
+first ``pclk`` cycle after the release completes normally.
+
+A core reset keeps the weights and scales in the SRAMs and completes every write that was accepted
+before it. It makes both stationary blocks of every lane invalid, so you must load and wait for
+``op_loaded`` before the first swap. Results still owed when the reset starts may be lost. Any
+result that leaves is correct and belongs to the next transfer in acceptance order, so your
 receiver can drop the results that it no longer expects. A burst cut by the reset leaves NaN
-scales in that block until you write the block again with a full burst.
-
-``presetn`` alone clears SCRATCH and the APB side of the crossing, and core traffic goes on. The
-core error bits and counters are kept, so software can still read them after an APB reset.
+scales in that block until you write the block again with a full burst. ``presetn`` alone clears
+SCRATCH and the APB side of the crossing while core traffic goes on, and the core error bits and
+counters are kept. The outcome at every port is given in *Malegaon-TWA ports and registers*,
+section Resets at the ports.
 
 
 Obligations of the masters
@@ -85,84 +277,277 @@ while a load waits with no burst open, so writes and loads interleave only at bu
 Check ERRORS after a batch of work, and clear it by writing 1 to each bit that is set.
 
 
-Pins
-====
-
-The operand bus and the write port enter on the west edge around the spine, the results leave on
-the east edge, and APB, scan, clocks and resets are on the south edge, with ``clk`` at its middle.
-The full list of sides and layers is in *Malegaon-TWA specification*, section Floorplan.
-
-
 Power
 =====
 
-The top's supply pins are on M9, and M8 and M9 cover the whole die. The specification's static drop
-limit of 2% a rail is spent inside the block from those pins down (0.6% in the tiles and 1.4% in
-the top). Any drop in your grid above the M9 pins comes on top of it and belongs to the chip's own
-budget. The SRAM macros of the eight tiles draw 81.6 mW. The block's total power is measured on the
-workload run, and the figure is filled in from the final sign-off run.
+The block has one supply, ``VDD`` and ``VSS``, with no power domains. Its supply pins are the M9
+straps of its grid, which run north and south over the whole block. Connect your grid to every strap
+from above, through V9, because the drop figures below assume that each strap is fed along its
+length.
 
-.. list-table:: Power and drop (TBD)
+.. list-table:: Supply pins (route-5, final DEF)
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 60
 
-   * - Figure
-     - Measured
-   * - Total power on the workload run at 741 ps
-     - TBD
-   * - Static drop in the tile, worst rail
-     - TBD
-   * - Static drop in the top, worst rail
-     - TBD
+   * - Item
+     - Value
+   * - Pins
+     - 66 ``VDD`` and 66 ``VSS`` straps on M9, 1.6 um wide, from y = 2.151 to 392.049 um
+   * - Pitch
+     - 10.8 um for each net, ``VSS`` first at x = 7.692 um and ``VDD`` first at x = 10.292 um
+       (left edges)
+   * - Supply
+     - 0.7 V in the drop analysis, 0.63 V at the SS timing corner
 
-
-Hand-off views
-==============
-
-``make`` builds every view from a clean checkout and the installed tools. Nothing that it builds is
-committed.
-
-.. list-table:: Views
+.. list-table:: Power grid of the block
    :header-rows: 1
-   :widths: 25 75
+   :widths: 14 43 43
 
-   * - View
-     - Content
-   * - GDS
-     - Merged layout of the top with the tiles and the macros
-   * - LEF
-     - Abstract of the top, with pins and obstructions
-   * - Liberty
-     - Timing of the top at SS, TT and FF, each written with one corner loaded
-   * - Netlist
-     - Final Verilog netlist of the top and of the tile
-   * - SPEF
-     - Extracted parasitics of the top and of the tile
-   * - SDC
-     - Constraints for the functional mode and for scan shift
+   * - Layer
+     - Top
+     - Tile
+   * - M1, M2
+     - rails along the rows, 0.018 um
+     - rails along the rows, 0.018 um
+   * - M4
+     -
+     - joins the SRAM pins to M5
+   * - M5
+     - straps of 0.12 um at 5.4 um
+     - straps at the row ends and the SRAM sides
+   * - M6
+     - straps of 0.288 um at 5.4 um
+     - straps of 0.288 um at 5.4 um, the tile's supply pins
+   * - M7
+     - pairs of 0.544 um at 10.8 um, a pair over the middle of every tile, joined to the tiles'
+       M6 pins
+     -
+   * - M8
+     - straps of 1.6 um at 5.4 um
+     -
+   * - M9
+     - straps of 1.6 um at 10.8 um, the block's supply pins
+     -
 
-The SRAM macros have only a typical timing view, which is used at every corner with a 10% derate.
-Every timing figure that rests on it is an estimate.
+The static drop limit of 2% a rail is shared out inside the block: 0.6% in each tile from its M6
+pins and 1.4% in the top from its M9 pins (the sign-off limits of the two levels). The whole limit
+is therefore spent from the M9 pins down, and none of it is left to your grid. Any drop in your
+grid above the M9 pins adds to the block's and must come from the chip's own budget. Route-4 left
+0.56% (``VDD``) and 0.42% (``VSS``) of the 2% unused, but the top's figure of that run is an
+estimate (see Open items and estimates).
+
+.. list-table:: Static IR drop, worst point a rail (route-4)
+   :header-rows: 1
+   :widths: 28 16 18 18 20
+
+   * - Level
+     - Limit
+     - ``VDD``
+     - ``VSS``
+     - Run
+   * - Tile, from its M6 pins
+     - 0.6%
+     - 0.37% (2.6 mV)
+     - 0.34% (2.4 mV)
+     - signoff-tile-4
+   * - Top, from its M9 pins
+     - 1.4%
+     - 1.07% (7.5 mV)
+     - 1.24% (8.7 mV)
+     - signoff-top-4
+   * - Both, added
+     - 2.0%
+     - 1.44%
+     - 1.58%
+     -
+
+The drop of route-5 is added once its sign-off run is made. Sign-off reads 89.2 mW for the top's
+own cells on the workload run at TT (signoff-top-4) and 45.7 mW for one tile at TT (signoff-tile-4,
+32.8 mW of it in the SRAMs, on its random run), about 455 mW for the block. These are estimates,
+because the SRAMs' power is only what their views and the sign-off limits state, and the activity
+comes from runs without cell delays.
 
 
 Scan
 ====
 
-The top has 76 chains. Tile t uses ``scan_in[8t+7:8t]`` and ``scan_out[8t+7:8t]``, eleven chains
-of the top's ``clk`` registers use bits 64 to 74, and the top's ``pclk`` registers use bit 75. Hold
-``scan_en`` at 0 in functional mode. In shift, run every clock at 10 ns with ``scan_en`` at 1. The
-scan flip-flops have only an inverted output, so a chain inverts its data at every stage, and
-your test program must allow for it. The chain lengths are filled in from the stitched netlists.
+Every flip-flop is a scan flip-flop, and every chain stays within one clock domain. Tile t uses
+``scan_in[8t+7:8t]`` and ``scan_out[8t+7:8t]``, which cross the top without a register. The
+top's own ``clk`` registers use bits 64 to 74 and its ``pclk`` registers bit 75. The scan
+flip-flops have only an inverted output, so a chain inverts its data at every stage, and your test
+program must allow for it.
 
-.. list-table:: Chain lengths (TBD)
+.. list-table:: Scan chains (route-5, scan chain reports of both levels)
    :header-rows: 1
-   :widths: 60 40
+   :widths: 30 12 22 36
 
    * - Chains
-     - Flip-flops, longest chain
-   * - Tile chains (each tile alike)
-     - TBD
-   * - Top ``clk`` chains
-     - TBD
-   * - Top ``pclk`` chain
-     - TBD
+     - Clock
+     - Flip-flops a chain
+     - Pins
+   * - 64 tile chains (8 in each tile)
+     - ``clk``
+     - 914
+     - ``scan_in[63:0]``, ``scan_out[63:0]``
+   * - 11 top chains
+     - ``clk``
+     - 1,428 or 1,429
+     - ``scan_in[74:64]``, ``scan_out[74:64]``
+   * - 1 top chain
+     - ``pclk``
+     - 91
+     - ``scan_in[75]``, ``scan_out[75]``
+
+Hold ``scan_en`` at 0 in functional mode. In shift, run every clock at 10 ns with ``scan_en`` at 1.
+The constraints hold ``scan_en`` constant in both modes, so they never time a change of it. It
+reaches every SE pin and every clock gate's test enable unregistered, through a buffer tree of its
+own. Timed against the block's ``clk`` tree in route-5, a change of ``scan_en`` at the pin must
+come at least 0.26 ns after a rising edge of ``clk`` at the pin and at least 1.96 ns before the
+next one (SS, the wider of the two corners; FF needs 0.20 and 0.92 ns). Change it near the middle
+of the 10 ns shift cycle, for example from the falling edge of your test clock.
+
+
+Constraints by mode
+===================
+
+Each level has one SDC a mode, with the clocks, budgets, drivers and loads of the sign-off limits.
+Both modes of the top derate every cell and net by 5% early and late, drive every input with a
+``BUFx4_ASAP7_75t_R``, load every output with 5 fF, and count the port delays from the register
+nearest the mean clock arrival. The constraints find that register when they are read, through
+``at_mean_arrival`` of the sign-off installation (``/opt/signoff/sdc.tcl``). The hand-off SDC has
+the register written in by name, so it stands alone.
+
+.. list-table:: Constraints of ``twa_top``
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Item
+     - Functional mode (``twa_top.func.sdc``)
+     - Scan shift (``twa_top.shift.sdc``)
+   * - Clocks
+     - ``clk`` at 741 ps, ``pclk`` at 10 ns
+     - ``clk`` and ``pclk`` at 10 ns
+   * - Uncertainty
+     - 25 ps setup, 8 ps hold
+     - 25 ps setup, 8 ps hold
+   * - ``scan_en``
+     - held at 0
+     - held at 1
+   * - Port delays
+     - the budgets of Port timing
+     - 4 ns in and out on every signal port
+   * - Between ``clk`` and ``pclk``
+     - at most 741 ps without clock latency, hold cut
+     - at most 741 ps without clock latency, hold cut
+   * - ``rst_n``, ``presetn``
+     - at most 741 ps to their synchronizers, hold cut
+     - at most 741 ps to their synchronizers, hold cut
+
+The tile's constraints have the same structure with ``clk`` alone, and they also derate the SRAMs'
+arcs by 10% each way at every corner.
+
+
+Hand-off views
+==============
+
+``make handoff`` writes every view of both levels from their final routed databases into
+``build/handoff/twa_top`` and ``build/handoff/twa_tile``. Run it after ``make route``, or set
+``HANDOFF_FROM`` to another build folder to take the routed levels from there. It also writes
+``build/handoff/manifest.tsv``, which gives each view's level, corner, generating command and
+SHA-256, and it fails if a view is missing or empty. Each SDC is read back in a fresh session on
+the netlist, the SPEF and the Liberty views, and the target also fails if the SDC sources a file,
+calls a procedure or gives other port times than the constraints it was written from. The worst
+slacks of these sessions are collected in ``build/handoff/slack.tsv``. On route-4 they read
+-12.7 ps of setup at SS and +7.2 ps of hold at FF for the top, against -10.5 and +2.8 ps in
+signoff-top-4. Nothing that the target builds is committed.
+
+.. list-table:: Views of ``twa_top`` (the tile's are named alike)
+   :header-rows: 1
+   :widths: 14 32 54
+
+   * - View
+     - File
+     - Content
+   * - GDS
+     - ``twa_top.gds``
+     - The top's layout with the tiles' layout merged in
+   * - LEF
+     - ``twa_top.lef``
+     - Abstract with the signal and supply pins, obstructing M1 to M9 over the outline
+   * - Liberty
+     - ``twa_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing model at each corner, each written in a session with that corner alone loaded, on
+       the hand-off SPEF, from constraints without the pins' driving cell
+   * - Netlist
+     - ``twa_top.v``
+     - The final netlist, instantiating ``twa_tile``
+   * - SPEF
+     - ``twa_top.spef``
+     - Parasitics at each extraction corner of the kit's rules, which hold one, so one file
+       serves SS, TT and FF
+   * - SDC
+     - ``twa_top.func.SS.sdc`` and the like
+     - Constraints of each mode at each corner, written from the timing session on the SPEF,
+       with the reference register named
+
+To time a copy flat, read both levels' netlists, the top's SPEF and each tile's SPEF on its
+instance. Otherwise the top's Liberty views stand for the block at each corner.
+
+
+Open items and estimates
+========================
+
+The block is not signed off. These items are open, and the figures they name are estimates until
+they are closed.
+
+* The SRAMs are the kit's ``fakeram`` macros. Their only timing view is typical, so every path
+  through them carries a 10% derate at every corner and every timing figure that rests on them is
+  an estimate. They are empty cells in the GDS, and their power is only what their views and the
+  sign-off limits state (2.2 mW a 256x128 macro and 0.7 mW a 256x32 macro).
+* The insertion delays of Clocks were measured on route-5 in a one-corner timing session, not
+  yet by sign-off.
+* The top's drop of route-4 was solved with the tiles drawing no current, because that sign-off
+  run found no run of the tile's own to take their power from. The tiles' current crosses the
+  top's grid to their M6 pins, so the top's drop with it is larger than 1.24%. It is not measured.
+* ``make handoff`` has so far run on the route-4 databases only. Build the views from the release
+  run.
+* The sign-off limits of the top are still missed on the items below, each listed in
+  ``signoff/pending`` with its cause. Route-5 carries changes for the first three and for flat
+  timing (the write port registered first, the reset and scan-enable buffers kept from repair, a
+  new clock tree), and its sign-off run decides them.
+
+.. list-table:: Items open in sign-off
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - Item
+     - Figure
+     - Run
+   * - Setup of the top
+     - -10.5 ps at SS on 5 endpoints (the write port's ready logic, a scan input into tile 2,
+       three write-data inputs), hold met
+     - signoff-top-4
+   * - Electrical rules of the top
+     - 0.488 ns of slew at 9 SE pins in shift (limit 0.32 ns), ``presetn`` without its port buffer
+     - signoff-top-4
+   * - Clocks of the top
+     - 2 of 2,947 port registers 42.2 ps from the mean at SS (limit 37 ps), 68.5 ps of clock slew
+       at TT on 68 pins (limit 60 ps)
+     - signoff-top-4
+   * - Record
+     - no signed-off run of the top recorded yet
+     -
+   * - Stage margins
+     - tile 13, 21 and 4 ps short after placement, tree and global route, the top short at all four
+       stages
+     - route-4
+   * - RC correlation
+     - 23.05% on the top's worst path against 10% (three long scan wires), 0.96% mean
+     - route-4
+   * - Flat timing
+     - -25.3 ps at SS on the top's input ports and -6.8 ps through a tile boundary, hold met at FF
+     - route-4
+   * - Surviving mutants
+     - 2 mutants and 5 control mutants in the top, 2 control mutants in the tile, each argued
+       unreachable from the ports
+     - signoff-top-4, signoff-tile-4

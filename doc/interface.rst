@@ -543,14 +543,14 @@ inside the block are derived in *Malegaon-TWA specification*, section Sizes and 
 The budgets therefore bind the neighbouring clocks. The clock of the registers that drive or
 capture a block's ports must reach them at the mean arrival of the block's port registers at each
 corner. In practice the clock reaches the block's clock pin earlier, by the port registers'
-insertion delay. The top does this for each tile, and chip integration must do it for the top.
-The delays below are the clock arrival, from the block's clock pin, at the register that
-sign-off's constraints take as the mean (the one nearest it), midway between early and late, on
-the routed and extracted layout of run route-4 (commit 66070b2, runs signoff-tile-4 and
-signoff-top-4). They change with every new clock tree, and the sign-off run of the release gives
-the values that bind.
+insertion delay. The top does this for each tile, and chip integration must do it for the top,
+with the top's delays given in *Malegaon-TWA integration notes*, section Clocks. The tile's delays
+below are the mean clock arrival over its registers, from its clock pin and midway between early
+and late, on the routed and extracted tile of run route-5 (commit ec7f54c). They were read
+in a timing session with one corner loaded and the tile's functional constraints, and they change
+with every new clock tree. The sign-off run of the release gives the values that bind.
 
-.. list-table:: Port register insertion delay (binding)
+.. list-table:: Tile port register insertion delay (binding)
    :header-rows: 1
    :widths: 20 14 22 22 22
 
@@ -562,18 +562,8 @@ the values that bind.
    * - ``twa_tile``
      - ``clk``
      - about 250 ps / 130 ps
-     - 314 ps
-     - 169 ps
-   * - ``twa_top``
-     - ``clk``
-     - none planned
-     - 522 ps
-     - 329 ps
-   * - ``twa_top``
-     - ``pclk``
-     - none planned
-     - 57 ps
-     - 34 ps
+     - 220 ps
+     - 127 ps
 
 
 Tile ports
