@@ -268,24 +268,30 @@ Swaps
 -----
 
 The value of ``op_loaded`` during the cycle before the accepting edge decides how a swap is handled.
+The last column of this table and of the tables of cases below names the runs of the top testbench
+that cover each case.
 
 .. list-table:: Swaps
    :header-rows: 1
-   :widths: 30 70
+   :widths: 26 56 18
 
    * - State at acceptance
      - Outcome
+     - Covered by
    * - ``op_loaded`` = 1
      - Normal swap. The loaded blocks become active.
+     - ``workload``, ``random``
    * - ``op_loaded`` = 0, a load outstanding (early swap)
      - The transfer is held in the west input register and ``ERR_EARLY_SWAP`` is set. ``op_ready``
        is 0 from the next cycle until the loads accepted before it have completed. The transfer
        then proceeds normally, including any load that it carries, and ``op_ready`` returns to 1.
        Its result and every later result leave later by the length of the hold.
+     - ``holds``, ``random``
    * - ``op_loaded`` = 0, no load outstanding (unloaded swap)
      - Accepted without a hold, and ``ERR_UNLOADED_SWAP`` is set. The blocks are swapped and the
        new active blocks are invalid, so every lane gives NaN until a completed load is swapped
        in.
+     - ``holds``, ``core_reset``
 
 Throughput
 ----------
@@ -440,57 +446,76 @@ order is free.
 
 .. list-table:: Conflicts and their outcome
    :header-rows: 1
-   :widths: 35 65
+   :widths: 30 52 18
 
    * - Case
      - Outcome
+     - Covered by
    * - A write and a load accepted at the same edge
      - The write takes effect first. If it opens or continues a burst, the load waits for the burst.
+     - ``order_breaks``
    * - A write that would reach a tile while a load reads its SRAMs
      - Not possible. A write accepted at the end of the cycle in which the load starts waits in the
        west band, and ``wr_ready`` is 0 from then on until writes can no longer collide.
+     - ``order_breaks``
    * - A load accepted while a burst is open in any tile
      - The load waits until every burst has ended and every write engine is idle. Writes that
        continue the open bursts are accepted. ``op_loaded`` stays 0.
+     - ``holds``, ``order_breaks``
    * - A load waiting with no burst open
      - ``wr_ready`` is 0 until the load has started and passed its SRAM reads, from the second cycle
        after the load, or the write that ended the last burst, was accepted. A write accepted at the
        end of the first cycle waits in the west band and takes effect after the load.
+     - ``order_breaks``
    * - A load accepted while another executes
      - It waits behind the executing load.
+     - ``random``
    * - A load accepted while another waits
      - It replaces the waiting load, which never takes place.
+     - ``holds``
    * - A load accepted while the shadow blocks hold a completed load not yet swapped in
      - The new load overwrites the shadow blocks. ``op_loaded`` falls.
+     - ``random``
    * - A swap against an unfinished load
      - An early swap (see Swaps). It is held, ``ERR_EARLY_SWAP`` is set, and the results leave
        late by the hold.
+     - ``holds``, ``random``
    * - A swap with no load outstanding and ``op_loaded`` = 0
      - An unloaded swap (see Swaps). It is accepted, ``ERR_UNLOADED_SWAP`` is set, and the lanes
        give NaN.
+     - ``holds``, ``core_reset``
    * - A swap and a load in one transfer
      - The swap, then the operands, then the load into the new shadow blocks.
+     - ``workload``
    * - A burst left unfinished while a load waits
      - The load, and a swap held behind it, wait until the burst ends or the core is reset.
        ``op_ready`` stays 0 during such a hold.
+     - ``holds``, ``core_reset``
    * - A write that breaks the order of a burst
      - ``ERR_ORDER`` is set and the open burst ends where it is. The write is accepted and held in
        the west band until its tile's write engine is idle, and then starts a new burst at its own
        row. ``wr_ready`` is 0 during the hold from the second cycle after the acceptance, and a
        write accepted at the end of the first cycle waits behind the held one.
+     - ``bursts``, ``order_breaks``
    * - Row 0 to a tile whose burst is open
      - An order break. The new burst starts at row 0 and is full, so it writes final column scales
        if its rows then arrive in order.
+     - ``bursts``, ``order_breaks``
    * - Writes to different tiles in consecutive cycles
      - Each tile keeps its own burst. There is no conflict.
+     - ``bursts``
    * - Two APB writes in a row
      - APB completes them one after the other. Each takes effect before its ``apb_pready``.
+     - ``apb``
    * - An ERRORS write that clears a bit in the cycle an error sets it
      - The bit stays set.
+     - ``apb``
    * - A counter read during traffic
      - Returns the count at some edge between the request and the acknowledge. The order is free.
+     - ``counters``
    * - A held early-swap stream transfer and STREAM_COUNT
      - It is counted once. A read during the hold may or may not include it.
+     - ``holds``, ``random``
 
 
 Resets at the ports
@@ -502,10 +527,11 @@ Resets and Sizes and margins.
 
 .. list-table:: Each reset alone
    :header-rows: 1
-   :widths: 30 70
+   :widths: 22 60 18
 
    * - Event
      - Outcome
+     - Covered by
    * - ``rst_n`` asserted
      - ``op_ready``, ``wr_ready``, ``res_valid`` and ``op_loaded`` fall to 0 as the core reset
        starts. Every write accepted before is still written completely, with its NaN marks and final
@@ -513,24 +539,30 @@ Resets and Sizes and margins.
        next one in acceptance order. Loads outstanding are dropped, both stationary blocks become
        invalid, open bursts end, and the core error bits, counters and CORE_STATUS clear. SRAM
        contents are kept.
+     - ``core_reset``, ``apb``
    * - Core reset ends
      - ``op_ready`` is 1 in the first cycle after the core reset ends, and a transfer offered in
        that cycle is accepted. Loads may be accepted and started at once.
+     - ``core_reset``
    * - Write-path reset ends
      - ``wr_ready`` is 1 in the first cycle after the write-path reset ends, and a write offered in
        that cycle is accepted.
+     - ``core_reset``
    * - ``rst_n`` alone, APB side
      - SCRATCH keeps its value and pclk-domain accesses complete normally. A core-register access
        while RESET_STATUS[0] is 1 completes with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0. An
        access already in the crossing when the core reset starts completes, either normally or
        with that error response. The order is free, and no access is left pending.
+     - ``apb``
    * - ``presetn`` asserted
      - SCRATCH clears and the pclk side of the crossing resets. ``apb_pready`` is 0 while
        ``presetn`` is asserted and an access in progress is abandoned. A core-register write
        already in the crossing may or may not take effect, and no other core register changes.
        Core traffic, the core error bits and the counters are not affected.
+     - ``apb_reset``
    * - ``presetn`` released
      - An access started in the first cycle after the release completes normally.
+     - ``apb_reset``
 
 
 Port timing
@@ -672,7 +704,12 @@ n + 10. The top guarantees these rules at the tile ports:
 * A load arrives only when the tile's write engine is idle.
 * A write never arrives less than N + 2 edges after a load.
 
+The tile testbench keeps to these rules with no margin (``groups``, ``random``). It swaps exactly
+T_FILL edges and writes exactly N + 2 edges after a load, starts a load as soon as the write engine
+is idle, and sends a load with a swap and a stream in one cycle.
+
 The tile registers ``rst`` and ``rst_wr`` like its other inputs, so each takes effect one cycle
 after it reaches the pin. A stream transfer or a write that arrives in the first cycle after the
 corresponding reset falls at the pin is ignored. The top never sends one then, because its reset
-distribution and its ready outputs keep one idle cycle after each reset.
+distribution and its ready outputs keep one idle cycle after each reset. The tile testbench's
+``reset`` run offers a stream and a write in that first cycle and in the next.

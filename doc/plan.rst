@@ -703,7 +703,14 @@ The top bench's runs cover these cases:
 * ``counters`` runs 65,535 writes beside 65,535 transfers and reads ``STREAM_COUNT`` and
   ``WRITE_COUNT`` at 0xFFFF, 0x10000 and 0x10001.
 * ``apb`` covers every register, the write-one-to-clear bits, the error responses and the
-  crossing.
+  crossing, two writes in a row, an ERRORS clear in the cycle an error sets the bit, and a core
+  reset that meets a read in the crossing.
+
+Every case in the tables of *Malegaon-TWA ports and registers* names the run that covers it there.
+Among them, ``core_reset`` also takes a load in the first ready cycle after a reset and resets the
+core with a burst open, a load waiting and a swap held, ``apb_reset`` asserts ``presetn`` during
+an ERRORS write, ``counters`` reads both counters during traffic, and the tile's ``reset`` and
+``groups`` cover the first cycle after each reset and a swap, stream and load in one cycle.
 
 A short regression of the project's own builds and runs both benches at LANES = 1 and 3, including
 column loads at ``op_sel`` 5 and 10, and fails when a run fails. A four-state simulation checks that

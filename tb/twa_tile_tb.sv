@@ -77,6 +77,10 @@ module twa_tile_tb;
   int load_fill;
   bit load_pending;
 
+  // reset pins in the previous cycle
+  bit rst_before;
+  bit rst_wr_before;
+
   initial begin
     clk = 0;
     rst = 1;
@@ -165,7 +169,16 @@ module twa_tile_tb;
 
   task automatic sample();
     longint next_edge;
+    bit stream_ignored;
+    bit write_ignored;
     next_edge = edge_count + 1;
+
+    // The tile ignores a stream or a write in the first cycle after its reset falls at the
+    // pin, because it registers both resets.
+    stream_ignored = rst_before;
+    write_ignored = rst_wr_before;
+    rst_before = (rst === 1'b1);
+    rst_wr_before = (rst_wr === 1'b1);
     if (!checking) begin
       return;
     end
@@ -185,7 +198,7 @@ module twa_tile_tb;
     end
 
     // inputs taken at the next edge: write, swap, operands, load
-    if (wr_valid === 1'b1) begin
+    if (wr_valid === 1'b1 && !write_ignored) begin
       model.tile_write(0, int'(wr_row), int'(wr_blk), wr_data, wr_first, wr_close);
     end
     if (rst === 1'b1) begin
@@ -193,6 +206,9 @@ module twa_tile_tb;
       foreach (owed[i]) begin
         owed[i].lossy = 1;
       end
+      return;
+    end
+    if (stream_ignored) begin
       return;
     end
     if (op_swap === 1'b1) begin
@@ -287,10 +303,9 @@ module twa_tile_tb;
     next_cycle();
   endtask
 
-  // load: waits for the write engine and any earlier load
+  // load: waits for the write engine and any earlier load, which a swap then makes active
   task automatic load(bit kind, logic [8:0] select, bit with_stream = 0, bit swap = 0, block_t data = '0);
-    while (input_edge() < last_write_edge + WR_DRAIN || input_edge() < load_edge + load_fill ||
-           (swap && load_pending)) begin
+    while (input_edge() < last_write_edge + WR_DRAIN || input_edge() < load_edge + load_fill) begin
       next_cycle();
     end
     ld_valid = 1;
@@ -418,7 +433,7 @@ module twa_tile_tb;
         transposed = model.buffer_load[!model.select].kind;
         stream(1, rng.special_block(transposed, rng.chance(70) ? 0 : rng.range(0, 13)), rng.chance(80));
       end
-      else if (choice < 10 && !load_pending && model.loaded) begin
+      else if (choice < 10 && load_pending) begin
         // swap, stream and the next load in one cycle
         transposed = model.buffer_load[!model.select].kind;
         load(kind, select, 1, 1, rng.operand_block(transposed, 118, 136));
@@ -483,6 +498,13 @@ module twa_tile_tb;
     stream_batch(12, 1, 0);
     stream(1, rng.operand_block(1, 118, 136));
     stream_batch(3, 1, 0);
+
+    // swap, stream and the next load in one cycle
+    load(1, 9'd15);
+    load(0, {5'd3, 4'd2}, 1, 1, rng.operand_block(1, 118, 136));
+    stream_batch(3, 1, 0);
+    stream(1, rng.operand_block(0, 118, 136));
+    stream_batch(3, 0, 0);
     drain();
   endtask
 
@@ -543,6 +565,31 @@ module twa_tile_tb;
     join
     model.burst_open[0] = 0;
     write_burst(3, 0, 31);
+
+    // In the first cycle after each reset falls, a stream and then a lone first row of block
+    // 0 are ignored. The stream and the full burst of block 1 in the next cycle are taken.
+    $display("inputs in the first two cycles after each reset");
+    rst = 1;
+    idle(WR_RESET_DELAY);
+    rst_wr = 1;
+    idle(2);
+    rst = 0;
+    stream(0, rng.operand_block(0, 118, 136));
+    stream(0, rng.operand_block(0, 118, 136));
+    idle(WR_RESET_DELAY - 2);
+    rst_wr = 0;
+    wr_valid = 1;
+    wr_first = 1;
+    wr_close = 0;
+    wr_row = 5'd5;
+    wr_blk = 4'd0;
+    wr_data = rng.weight_block(118, 136);
+    next_cycle();
+    last_write_edge = -1000;
+    load_edge = -1000;
+    load_pending = 0;
+    write_burst(1, 0, 31);
+
     for (int blk = 0; blk <= 3; blk++) begin
       for (int group = 0; group < row_groups(); group += 2) begin
         load_and_swap(0, {5'(group), 4'(blk)});

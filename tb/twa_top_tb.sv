@@ -579,6 +579,63 @@ module twa_top_tb;
     end
   endtask
 
+  // two writes with no idle cycle between them
+  task automatic apb_write_pair(logic [11:0] first_addr, logic [31:0] first_data, logic [11:0] second_addr,
+                                logic [31:0] second_data);
+    logic [11:0] addr [2];
+    logic [31:0] data [2];
+    addr = '{first_addr, second_addr};
+    data = '{first_data, second_data};
+    @(negedge pclk);
+    for (int n = 0; n < 2; n++) begin
+      int waited;
+      apb_psel = 1;
+      apb_penable = 0;
+      apb_pwrite = 1;
+      apb_paddr = addr[n];
+      apb_pwdata = data[n];
+      @(negedge pclk);
+      apb_penable = 1;
+      waited = 0;
+      forever begin
+        #2.5;
+        if (apb_pready === 1'b1) begin
+          break;
+        end
+        @(negedge pclk);
+        waited++;
+        if (waited == 1000) begin
+          fail($sformatf("APB write to %h never completed", addr[n]));
+          finish_run();
+        end
+      end
+      if (apb_pslverr !== 1'b0) begin
+        fail($sformatf("APB write %h of a pair gave an error", addr[n]));
+      end
+      @(negedge pclk);
+    end
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    @(negedge clk);
+  endtask
+
+  // wait for the end of a core reset, then poll RESET_STATUS until the APB side sees it
+  task automatic reset_status_clear();
+    logic [31:0] rdata;
+    logic slverr;
+    while (op_ready !== 1'b1) begin
+      @(negedge clk);
+    end
+    for (int n = 0; n < 50; n++) begin
+      apb_access(0, ADDR_RESET_STATUS, 32'h0, rdata, slverr);
+      if (rdata == 32'h0) begin
+        return;
+      end
+    end
+    fail("RESET_STATUS stayed 1");
+  endtask
+
   // weight content by block
   bit special_content;
 
@@ -1205,26 +1262,59 @@ module twa_top_tb;
     broken_blk.push_back(7);
     order_error_check("break at row 31 with a load waiting");
 
-    // Offer a break 0 to 3 cycles after a load offered with no burst open, so that one
-    // offer meets the cycle in which wr_ready falls for the load.
-    for (int gap = 0; gap < 4; gap++) begin
+    // The row 0 behind the closing row is taken in the first cycle and must reach the tile
+    // after the load, which reads rows 0 and 1 of the same block.
+    $display("write right behind the row that ends the last burst, with a load waiting");
+    flowing_burst(4, 7, 0, 20, 0);
+    op_send(0, 0, LOAD_ROWS, {5'(0), 4'(7)}, '0);
+    flowing_burst(4, 7, 21, 31, 21);
+    wr_send(4, 0, 7, row_content(4, 7, 0));
+    if (write_waited != 0) begin
+      fail($sformatf("write behind the closing row waited %0d cycles", write_waited));
+    end
+    swap_and_check(0);
+    flowing_burst(4, 7, 1, 31, 3);
+
+    // Offer a break 0 to 3 cycles after a row or a column load offered with no burst open,
+    // so that one offer meets the cycle in which wr_ready falls for the load. A column result
+    // sums all tiles, and one NaN column scale hides the rest, so the column loads read
+    // block 4, and each broken burst there is written again at once.
+    for (int step = 0; step < 8; step++) begin
+      int gap;
       int tile;
       int row;
-      tile = (7 + gap) % TILES;
+      int blk;
+      bit columns;
+      string kind;
+      gap = step % 4;
+      columns = step >= 4;
+      kind = columns ? "column" : "row";
+      tile = (7 + step) % TILES;
       row = 9 + 4 * gap;
-      $display("break %0d cycles after a load", gap);
+      blk = columns ? 4 : 6;
+      $display("break %0d cycles after a %s load", gap, kind);
       fork
-        op_send(0, 0, LOAD_ROWS, {5'(row / LANES), 4'(6)}, '0);
+        if (columns) begin
+          op_send(0, 0, LOAD_COLUMNS, 9'(column_group_in(blk, gap)), '0);
+        end
+        else begin
+          op_send(0, 0, LOAD_ROWS, {5'(row / LANES), 4'(blk)}, '0);
+        end
         begin
           idle(gap);
-          wr_send(tile, row, 6, row_content(tile, 6, row));
+          wr_send(tile, row, blk, row_content(tile, blk, row));
         end
       join
-      flowing_burst(tile, 6, row + 1, 31, row + 3);
-      swap_and_check(0);
-      broken_tile.push_back(tile);
-      broken_blk.push_back(6);
-      order_error_check($sformatf("break %0d cycles after a load", gap));
+      flowing_burst(tile, blk, row + 1, 31, row + 3);
+      swap_and_check(columns);
+      order_error_check($sformatf("break %0d cycles after a %s load", gap, kind));
+      if (columns) begin
+        flowing_burst(tile, blk, 0, 31, 0);
+      end
+      else begin
+        broken_tile.push_back(tile);
+        broken_blk.push_back(blk);
+      end
     end
 
     // every row of the blocks, and their column scales before and after full bursts
@@ -1254,6 +1344,18 @@ module twa_top_tb;
     $display("order breaks offered %0d, %0d of them as wr_ready fell", breaks_offered, breaks_at_fall);
     if (breaks_at_fall == 0) begin
       fail("no order break was offered in the cycle wr_ready fell");
+    end
+  endtask
+
+  // STREAM_COUNT during an early-swap hold, with or without the held transfer
+  task automatic held_count_check();
+    logic [31:0] rdata;
+    logic slverr;
+    apb_access(0, ADDR_STREAM_COUNT, 32'h0, rdata, slverr);
+    $display("STREAM_COUNT during the hold %0d, %0d accepted", rdata, model.stream_count);
+    if (slverr !== 1'b0 || (rdata !== model.stream_count && rdata !== model.stream_count - 1)) begin
+      fail($sformatf("STREAM_COUNT during the hold gave %h error %b, expected %h or one less", rdata, slverr,
+                     model.stream_count));
     end
   endtask
 
@@ -1299,6 +1401,7 @@ module twa_top_tb;
       begin
         idle(6);
         apb_read_check(ADDR_CORE_STATUS, 32'hE, 0);
+        held_count_check();
         write_burst(4, 1, 16, 31);
       end
     join
@@ -1319,6 +1422,7 @@ module twa_top_tb;
   endtask
 
   task automatic test_core_reset();
+    int waited;
     $display("writing blocks 0..3");
     write_blocks(0, 3);
     load_and_swap(LOAD_ROWS, {5'(0), 4'(1)});
@@ -1393,6 +1497,48 @@ module twa_top_tb;
     op_send(1, 1, LOAD_NONE, 0, operands(0, 0));
     stream_batch(2, 0, 0);
     drain();
+
+    // A burst left open keeps a load waiting and a swap held behind it until a reset ends
+    // all three. The cut block then reads NaN column scales until a full burst. Block 1 is
+    // whole in every other tile, so that no other NaN hides the column results.
+    $display("reset with a burst left open, a load waiting and a swap held");
+    write_burst(5, 1, 0, 12);
+    op_send(0, 0, LOAD_ROWS, {5'(0), 4'(1)}, '0);
+    op_send(1, 1, LOAD_NONE, 0, operands(0, 0));
+    repeat (30) begin
+      if (op_ready !== 1'b0) begin
+        fail("op_ready rose while a swap waits behind an unfinished burst");
+      end
+      @(negedge clk);
+    end
+    core_reset_acting(3);
+    reset_status_clear();
+    apb_read_check(ADDR_CORE_STATUS, 32'h0, 0);
+    load_and_swap(LOAD_COLUMNS, 9'((32 + 5) / LANES));
+    stream_batch(2, 1, 0);
+    write_burst(5, 1, 0, 31);
+    load_and_swap(LOAD_COLUMNS, 9'((32 + 5) / LANES));
+    stream_batch(2, 1, 0);
+    drain();
+
+    // a load offered during the reset is taken in the first ready cycle and starts at once
+    $display("load in the first cycle after a reset");
+    core_reset_acting(3);
+    op_send(1, 0, LOAD_ROWS, {5'(1), 4'(3)}, operands(0, 0));
+    waited = 0;
+    while (op_loaded !== 1'b1) begin
+      @(negedge clk);
+      waited++;
+      if (waited > fill_time(0, {5'(1), 4'(3)}) + 2) begin
+        fail($sformatf("op_loaded still low %0d cycles after a load taken at the end of a reset", waited));
+        break;
+      end
+    end
+    $display("op_loaded rose %0d cycles after the load", waited);
+    op_send(1, 1, LOAD_NONE, 0, operands(0, 0));
+    stream_batch(2, 0, 0);
+    drain();
+
     apb_read_check(ADDR_ERRORS, 32'(model.errors), 0);
     apb_read_check(ADDR_STREAM_COUNT, model.stream_count, 0);
     apb_read_check(ADDR_WRITE_COUNT, model.write_count, 0);
@@ -1428,6 +1574,35 @@ module twa_top_tb;
     apb_read_check(ADDR_WRITE_COUNT, model.write_count, 0);
   endtask
 
+  // A counter read during traffic returns a count between those at its start and its end.
+  bit traffic_done;
+
+  task automatic counter_read(logic [11:0] addr);
+    logic [31:0] rdata;
+    logic slverr;
+    int unsigned low;
+    int unsigned high;
+    low = (addr == ADDR_STREAM_COUNT) ? model.stream_count : model.write_count;
+    apb_access(0, addr, 32'h0, rdata, slverr);
+    high = (addr == ADDR_STREAM_COUNT) ? model.stream_count : model.write_count;
+    if (slverr !== 1'b0 || rdata < low || rdata > high) begin
+      fail($sformatf("counter %h read during traffic gave %0d error %b, expected %0d to %0d", addr, rdata, slverr,
+                     low, high));
+    end
+  endtask
+
+  task automatic counter_reads();
+    int reads;
+    reads = 0;
+    while (!traffic_done) begin
+      counter_read(ADDR_STREAM_COUNT);
+      counter_read(ADDR_WRITE_COUNT);
+      reads += 2;
+      idle(300);
+    end
+    $display("%0d counter reads during traffic", reads);
+  endtask
+
   // Both counters run past the carry out of their low halves, read at exact
   // counts with the traffic stopped.
   task automatic test_counters();
@@ -1435,9 +1610,16 @@ module twa_top_tb;
     data = operands(0, 0);
     rows_written = 0;
     $display("streaming and writing 65535 of each");
+    traffic_done = 0;
     fork
-      write_rows(65535);
-      stream_same(65535, data);
+      begin
+        fork
+          write_rows(65535);
+          stream_same(65535, data);
+        join
+        traffic_done = 1;
+      end
+      counter_reads();
     join
     drain();
     counts_check(32'h0000_FFFF);
@@ -1462,7 +1644,7 @@ module twa_top_tb;
     apb_read_check(ADDR_ID, ID_VALUE, 0);
     apb_read_check(ADDR_CONFIG, 32'(LANES) | 32'h80, 0);
     apb_read_check(ADDR_SCRATCH, 32'h0, 0);
-    apb_write_check(ADDR_SCRATCH, 32'hA5C3_0F96, 0);
+    apb_write_pair(ADDR_SCRATCH, 32'h0F0F_3C3C, ADDR_SCRATCH, 32'hA5C3_0F96);
     apb_read_check(ADDR_SCRATCH, 32'hA5C3_0F96, 0);
     apb_read_check(ADDR_RESET_STATUS, 32'h0, 0);
 
@@ -1489,8 +1671,9 @@ module twa_top_tb;
     apb_read_check(ADDR_ERRORS, 32'hA, 0);
     apb_write_check(ADDR_ERRORS, 32'hFFFF_FFF0, 0);
     apb_read_check(ADDR_ERRORS, 32'hA, 0);
-    apb_write_check(ADDR_ERRORS, 32'hA, 0);
+    apb_write_pair(ADDR_ERRORS, 32'h2, ADDR_ERRORS, 32'h8);
     apb_read_check(ADDR_ERRORS, 32'h0, 0);
+    clear_against_set();
     op_send(0, 0, LOAD_ROWS, 9'h010, '0);
     wait_loaded();
     apb_read_check(ADDR_CORE_STATUS, 32'h1, 0);
@@ -1535,7 +1718,124 @@ module twa_top_tb;
     apb_read_check(ADDR_RESET_STATUS, 32'h0, 0);
     apb_read_check(ADDR_STREAM_COUNT, 32'h0, 0);
     apb_read_check(ADDR_ERRORS, 32'h0, 0);
+    apb_read_check(ADDR_CORE_STATUS, 32'h0, 0);
     apb_read_check(ADDR_SCRATCH, 32'hA5C3_0F96, 0);
+    reset_in_crossing();
+  endtask
+
+  // Core reset while a STREAM_COUNT read is in the crossing, at several delays after the
+  // setup. The read completes with the count, with 0 or with the error response, and the
+  // next read after the reset is answered normally.
+  task automatic reset_in_crossing();
+    logic [31:0] rdata;
+    logic slverr;
+    logic [31:0] count;
+    int refused;
+    refused = 0;
+    for (int delay = 4; delay <= 28; delay += 8) begin
+      stream_batch(3, 0, 0);
+      drain();
+      count = model.stream_count;
+      fork
+        apb_access(0, ADDR_STREAM_COUNT, 32'h0, rdata, slverr);
+        begin
+          @(posedge apb_psel);
+          repeat (delay) @(negedge clk);
+          rst_n = 0;
+        end
+      join
+      $display("core reset %0d cycles into a read: data %h error %b", delay, rdata, slverr);
+      if (slverr === 1'b1 ? rdata !== 32'h0 : (slverr !== 1'b0 || (rdata !== count && rdata !== 32'h0))) begin
+        fail($sformatf("read met by a core reset gave %h error %b, count %h", rdata, slverr, count));
+      end
+      if (slverr === 1'b1) begin
+        refused++;
+      end
+      while (op_ready !== 1'b0 || wr_ready !== 1'b0) begin
+        @(negedge clk);
+      end
+      idle(3);
+      rst_n = 1;
+      reset_status_clear();
+      apb_read_check(ADDR_STREAM_COUNT, 32'h0, 0);
+    end
+    if (refused == 0) begin
+      fail("no read in the crossing met the core reset");
+    end
+  endtask
+
+  // Offer a transfer with load code 3, which sets ERR_LOAD_CODE, at core edge offset after
+  // an ERRORS access begins its crossing, beside that access. Offsets count from the first
+  // core edge after the pclk edge that ends the first access cycle.
+  task automatic access_beside_code3(bit write, int offset, output logic [31:0] rdata, output logic slverr);
+    fork
+      apb_access(write, ADDR_ERRORS, 32'h4, rdata, slverr);
+      begin
+        realtime reference;
+        realtime rise;
+        realtime next_rise;
+        realtime cycle;
+        longint target;
+        @(posedge apb_psel);
+        reference = $realtime + 15.0;
+        #(15.0 - 10.0 * period_ns);
+        @(posedge clk);
+        rise = $realtime;
+        @(negedge clk);
+        cycle = 2.0 * ($realtime - rise);
+        next_rise = $realtime + cycle / 2.0;
+        target = edge_count + 1 + offset;
+        while (next_rise <= reference) begin
+          next_rise += cycle;
+          target++;
+        end
+        while (edge_count + 1 < target) begin
+          @(negedge clk);
+        end
+        op_send(0, 0, 2'd3, 0, '0);
+      end
+    join
+  endtask
+
+  // A read takes ERRORS in the core cycle in which a write clears it. The read sweep finds
+  // the first offset whose ERR_LOAD_CODE it misses, which is the set in the clearing cycle,
+  // and the write sweep must keep the bit from that offset on.
+  task automatic clear_against_set();
+    logic [31:0] rdata;
+    logic slverr;
+    int read_edge;
+    int write_edge;
+    read_edge = 99;
+    write_edge = 99;
+    for (int offset = -2; offset <= 4; offset++) begin
+      apb_write_check(ADDR_ERRORS, 32'h4, 0);
+      access_beside_code3(0, offset, rdata, slverr);
+      if (rdata[2] === 1'b0 && read_edge == 99) begin
+        read_edge = offset;
+      end
+      if (rdata[2] !== (offset < read_edge)) begin
+        fail($sformatf("ERRORS read beside a set at offset %0d gave %h", offset, rdata));
+      end
+    end
+    for (int offset = -2; offset <= 4; offset++) begin
+      op_send(0, 0, 2'd3, 0, '0);
+      access_beside_code3(1, offset, rdata, slverr);
+      apb_access(0, ADDR_ERRORS, 32'h0, rdata, slverr);
+      if (rdata[2] === 1'b1 && write_edge == 99) begin
+        write_edge = offset;
+      end
+      if (rdata[2] !== (offset >= write_edge)) begin
+        fail($sformatf("ERRORS after a clear beside a set at offset %0d gave %h", offset, rdata));
+      end
+    end
+    $display("ERR_LOAD_CODE set at offset %0d: missed by the read, kept by the clear from offset %0d", read_edge,
+             write_edge);
+    if (read_edge == 99 || read_edge == -2 || write_edge != read_edge) begin
+      fail("a clear in the cycle of a set did not leave the bit set");
+    end
+    apb_write_check(ADDR_ERRORS, 32'h4, 0);
+    model.errors = 4'h0;
+    apb_read_check(ADDR_ERRORS, 32'h0, 0);
   endtask
 
   task automatic test_apb_reset();
@@ -1609,6 +1909,37 @@ module twa_top_tb;
     apb_now = 1;
     apb_read_check(ADDR_SCRATCH, 32'h0, 0);
     apb_read_check(ADDR_ERRORS, 32'h4, 0);
+
+    // presetn while an ERRORS write is in the crossing: ERR_LOAD_CODE may or may not clear,
+    // and ERR_UNLOADED_SWAP and the counters stay
+    op_send(0, 1, LOAD_NONE, 0, '0);
+    for (int delay = 0; delay < 3; delay++) begin
+      op_send(0, 0, 2'd3, 0, '0);
+      @(negedge pclk);
+      apb_psel = 1;
+      apb_penable = 0;
+      apb_pwrite = 1;
+      apb_paddr = ADDR_ERRORS;
+      apb_pwdata = 32'h4;
+      @(negedge pclk);
+      apb_penable = 1;
+      repeat (delay) @(negedge pclk);
+      presetn = 0;
+      @(negedge pclk);
+      apb_psel = 0;
+      apb_penable = 0;
+      apb_pwrite = 0;
+      repeat (3) @(negedge pclk);
+      presetn = 1;
+      apb_now = 1;
+      apb_access(0, ADDR_ERRORS, 32'h0, rdata, slverr);
+      $display("presetn %0d cycles into an ERRORS write: ERRORS %h", delay, rdata);
+      if (slverr !== 1'b0 || (rdata !== 32'h6 && rdata !== 32'h2)) begin
+        fail($sformatf("ERRORS after presetn met a clearing write gave %h error %b", rdata, slverr));
+      end
+      apb_read_check(ADDR_STREAM_COUNT, model.stream_count, 0);
+      apb_read_check(ADDR_WRITE_COUNT, model.write_count, 0);
+    end
   endtask
 
   // run selection
