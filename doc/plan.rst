@@ -539,8 +539,9 @@ of its current.
 Sizes and margins
 =================
 
-These figures are planned. The outlines and the cell budgets are fixed from the first synthesis
-with the approved cell list and scan flip-flops.
+These figures are planned. The outlines and the tile's cell budget are fixed from the first
+synthesis with the approved cell list and scan flip-flops. The top's cell budget is fixed from its
+synthesis after the changes that followed the RTL freeze.
 
 Spine
    About 2,400 bits cross the west end of the spine: the eight operand blocks (2,112 bits), the
@@ -567,8 +568,149 @@ Top outline
    The routed top is 721.5 x 394.2 um (1.83:1).
 
 Cells
-   The budgets are 36,000 cells a tile (about 10,000 to 13,000 a lane at LANES = 2) and 35,000 in
-   the top, about 323,000 in all with 48 SRAM macros.
+   The budgets are 36,000 cells a tile (about 10,000 to 13,000 a lane at LANES = 2) and 52,000 in
+   the top, about 340,000 in all with 48 SRAM macros. They count the cells that synthesis gives,
+   before the scan swap, the clock tree and repair. The top's count leaves out the eight tiles,
+   which its synthesis report lists as one cell each (51,009 cells there, 51,001 of them the top's
+   own).
+
+   The top's budget is the sum of its units at LANES = 2, rounded up to the next thousand. The
+   registers follow from the widths and depths of the RTL, and the other cells (logic, clock gates
+   and inverters) are those that synthesis gives each unit. The approved flip-flop has only an
+   inverted output, so most of the inverters restore the polarity of registers that drive a tile
+   pin, a port or an adder. Logic that synthesis moves across a unit's border is counted where it
+   lands. The west band's operand route (a multiplexer a bit for each of tiles 1 to 7) thus stands
+   in the first spine stage for six tiles and in the top level for tile 4. The logic of the west
+   band is divided by the registers that it feeds, and logic that feeds both the write port and the
+   control is counted with the write port. In the east band, logic that feeds both the delay
+   columns and the result register is counted with the delay columns.
+
+   .. list-table:: Top cells at synthesis by unit (run route-5)
+      :header-rows: 1
+      :widths: 34 30 18 18
+
+      * - Unit
+        - Registers
+        - Other cells
+        - Cells
+      * - Spine, stages 1 to 3
+        - 6 x 528 + 3 x 288 + 12 = 4,044
+        - 1,623
+        - 5,667
+      * - Pair adders (4 a lane)
+        - 8 x 123 = 984
+        - 15,432
+        - 16,416
+      * - Second-level and final adders (3 a lane)
+        - 6 x 123 = 738
+        - 11,574
+        - 12,312
+      * - Reduction alignment and capture
+        - 2 x 10 x 32 = 640
+        - 1,177
+        - 1,817
+      * - West band, input registers
+        - 2,112 + 13 + 264 + 13 = 2,402
+        - 12
+        - 2,414
+      * - West band, write port
+        - 8 + 280 + 8 x 11 + 8 x 5 + 283 + 1 = 700
+        - 1,183
+        - 1,883
+      * - West band, control
+        - 48 + 123 = 171
+        - 222
+        - 393
+      * - East band, delay columns
+        - 42 x 128 = 5,376
+        - 68
+        - 5,444
+      * - East band, result registers
+        - 512 + 2 + 44 = 558
+        - 744
+        - 1,302
+      * - APB and clock-domain crossing
+        - 78 + 49 = 127
+        - 314
+        - 441
+      * - Counters
+        - 2 x 33 = 66
+        - 262
+        - 328
+      * - Top level, outside the units
+        - 0
+        - 2,584
+        - 2,584
+      * - Top
+        - 15,806
+        - 35,195
+        - 51,001
+
+   Spine stage s holds the north and south operand blocks (528 bits) of the 4 - s columns still
+   ahead, 288 bits of operand control, load and write (13 and 275), and the write valids of the
+   tiles still ahead (12 in all, the other 12 being always 0). The 1,584 route multiplexers and
+   six clock gates are most of its other cells.
+
+   Each FP32 adder has 91 registers between its two stages and a 32-bit sum register, and 1,929
+   other cells with its two clock gates. A lane has four pair adders, two second-level adders and
+   the final adder. The reduction's own registers are ten of 32 bits a lane: the delays of pair
+   sums 0 and 2, the operands of both second-level adders, two delays of the left sum and the final
+   operands. Its other cells are mostly 1,152 inverters behind these registers and behind the east
+   band's capture registers, which feed the pair adders.
+
+   The west band's input registers take the operand bus (2,112 data bits and 13 bits of stream,
+   swap, load and select) and every pin of the write port (264 data bits and 13 bits of valid,
+   tile, row and block), behind ten clock gates. The decisions on a write are taken from these
+   registers. The write port's state is eight flags (the write register's state, its kept
+   classification and the window after a load), the skid entry (a valid flag, 264 data bits and 15
+   bits of first, close, break, tile, row and block), the burst tracking (11 bits a tile), a drain
+   counter of 5 bits a tile, the write output register (283 bits) and ``wr_ready``. The choice
+   between the skid entry and the write register in front of the output register takes 284 of its
+   other cells. The control holds 48 registers of load, buffer, operand, handshake and error state,
+   and 123 of reset sequencing: the two of the synchronizer, the stretch counter of 7 bits and its
+   flag, the 88 stages that delay ``rst_wr``, and 25 that distribute both resets.
+
+   In the east band, the results of column c (128 bits, both tiles and both lanes) are captured at
+   position c + 12 and delayed to position 23, which is 12 - c stages and 42 stages in all, each
+   behind a clock gate. The result register holds 512 data bits, ``res_valid`` and ``res_kind``,
+   and the valid and kind tags of positions 2 to 23 (44 bits). The multiplexer of forward and
+   transposed results (707 cells) is most of its other cells.
+
+   The APB slave has 76 registers and a reset synchronizer, and the crossing 43 registers and
+   three synchronizers. Each counter has 32 bits and the flag that steps its upper half. The top
+   level holds no register. Its cells are 1,991 inverters at tile pins and output ports, 539 of
+   the operand route, 12 scan-out buffers and 42 others.
+
+   The reduction, the east band's delay columns and the result register grow in proportion to
+   ``LANES``, while the spine, the west band and the APB do not.
+
+Hold buffers
+   Hold buffers are counted apart from the cell budgets. Every input port has a minimum input
+   delay of 0 from the mean clock arrival. The west band's input registers are clocked near that
+   mean or later, because of where they stand in the tree (279 to 302 ps at FF in run route-5,
+   against a mean of 283 ps), and the 5% derates on the insertion delay add to their hold
+   requirement. The router therefore puts a chain of hold buffers on every input bit, about 5.3 on
+   each bit of ``op_data`` in that run, and three fifths of all hold buffers stand on the input
+   ports. Another 4,385 stand between successive registers of the east band's delay columns. The
+   other 3,309 are on short paths between registers elsewhere (944 of them within the reduction)
+   and behind the tiles' outputs (431). Their count is recorded for every run.
+
+   .. list-table:: Routed top cells, run route-5 (fill, decap, taps and tiles left out)
+      :header-rows: 1
+      :widths: 70 30
+
+      * - Cells
+        - Count
+      * - Kept from synthesis
+        - 50,358
+      * - Buffers and remapped gates of repair, with the two reset port buffers
+        - 15,940
+      * - Clock tree buffers, with the 18 that balance clock gates
+        - 899
+      * - Hold buffers (instances ``hold*``)
+        - 20,160
+      * - Routed top
+        - 87,357
 
 Write bandwidth
    A burst writes one row a cycle. Each weight SRAM then takes 2 writes every 4 cycles, the
