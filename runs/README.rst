@@ -4,7 +4,7 @@ Runs
 One row a run that decided something. Timing is setup at SS with 5% OCV and 25 ps of uncertainty;
 before the clock tree it uses ideal clocks, so hold, overflow and DRC are not measured yet (n/m).
 Each record named in the last column gives the paths, the diagnosis and the fix.
-``signoff.csv`` is written by ``signoff run signoff/twa_tile.toml --record`` (run signoff-tile-4)
+``signoff.csv`` is written by ``signoff run signoff/twa_tile.toml --record`` (run signoff-tile-5)
 and holds the figures that later sign-off runs of the tile are compared with.
 
 .. list-table::
@@ -298,3 +298,59 @@ and holds the figures that later sign-off runs of the tile are compared with.
      - 0
      - clean clone, empty HOME: make ci passed in 81 min (6 threads)
      - (CI trial)
+   * - route-5a
+     - ec7f54c
+     - top
+     - placement
+     - -151.8
+     - -12,359
+     - n/m
+     - n/m
+     - n/m
+     - stopped: the tiles' clock pins clocked early before the tree counted their insertion twice
+     - `route-5.rst <route-5.rst>`_
+   * - route-5
+     - ec7f54c
+     - tile
+     - GDS
+     - +24.1
+     - 0
+     - +16.3 (FF)
+     - 0
+     - 0
+     - 35,912 cells at synthesis; margins +73.3, +37.2, +22.4, +24.1 (all met); SLVT 8.4%
+     - `route-5.rst <route-5.rst>`_
+   * - route-5
+     - 4df06ac
+     - top
+     - GDS
+     - +21.4
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0
+     - 87,357 cells routed, 20,160 hold buffers; margins +2.6, -70.1, +14.7, +21.4; SLVT 24.0%
+     - `route-5.rst <route-5.rst>`_
+   * - route-6
+     - 4df06ac and a trial setting
+     - top
+     - clock tree
+     - -72.3
+     - -832
+     - +22.1 (SS)
+     - n/m
+     - n/m
+     - input registers aimed 12 ps before the mean: 11,762 hold buffers at the tree against 11,932;
+       not kept
+     - `route-5.rst <route-5.rst>`_
+   * - signoff-tile-5
+     - ec7f54c (run from 4df06ac to 2da3f57)
+     - tile
+     - whole sign-off run
+     - +31.3
+     - 0
+     - +16.2 (FF)
+     - 0
+     - 0 (48 of 240 windows)
+     - SIGNOFF PASS, recorded; IR 0.41% and 0.34%, 44.9 mW; mutants pass with two control survivors
+     - `signoff-tile-5.txt <signoff-tile-5.txt>`_
