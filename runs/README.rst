@@ -354,3 +354,14 @@ and holds the figures that later sign-off runs of the tile are compared with.
      - 0 (48 of 240 windows)
      - SIGNOFF PASS, recorded; IR 0.41% and 0.34%, 44.9 mW; mutants pass with two control survivors
      - `signoff-tile-5.txt <signoff-tile-5.txt>`_
+   * - mutants-5
+     - 51449ec
+     - both
+     - sign-off mutants item alone
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - top 28 of 30 and 16 of 20 caught, tile 30 of 30 and 18 of 20; survivors argued
+     - `mutants-top-survivors.rst <mutants-top-survivors.rst>`_

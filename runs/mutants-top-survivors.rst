@@ -1,61 +1,131 @@
 Top mutant survivors
 ====================
 
-Two mutant runs of the top with ``signoff run --only lock,design,bench,mutants`` at ``-j 4``
-(runs mut-top-1 and mut-top-2, on commit 347ca7e with the old and the new bench) drew the same
-30 mutants and 20 control mutants. The draw also depends on which proofs close in time, so a run
-on another machine load can differ by a mutant or two.
+The sign-off mutant check of ``twa_top`` was run again on commit 51449ec, which registers the
+write pins first and lengthens both resets to 88 cycles, with
+``signoff run signoff/twa_top.toml --only mutants -j 3``. Against the earlier runs (mut-top-1
+and mut-top-2), old mutant 21 is now set aside by the tool, the test-enable and ``stage_valid``
+survivors come back as mutants 2 and 113, tile 3's operand gate survives as 112 with another
+change, and mutant 9 is new, in the rewritten write port.
 
-=========  =================  =================  ==============  ==========
-Run        All mutants        Control            Mutant check    Bench runs
-=========  =================  =================  ==============  ==========
-mut-top-1  26 of 30, 86.7%    15 of 20, 75%      1,449 s         10
-mut-top-2  28 of 30, 93.3%    15 of 20, 75%      1,399 s         11
-=========  =================  =================  ==============  ==========
+========================  ==============  ==============  ========  ===========================
+Run                       All mutants     Control         Time      Survivors
+========================  ==============  ==============  ========  ===========================
+mut-top-2 (347ca7e)       28 of 30        15 of 20        1,399 s   3, 21; 90, 96, 99, 110, 111
+51449ec, before           28 of 30        15 of 20        1,955 s   2, 9; 90, 96, 99, 112, 113
+51449ec, after            28 of 30        16 of 20        1,872 s   2, 9; 90, 96, 99, 112
+========================  ==============  ==============  ========  ===========================
 
-New cases
----------
+The second run on 51449ec came after the proof and the records below were written, and read the
+same inputs as the first (no RTL, bench, model or test list changed). Its only difference is
+mutant 113, whose proof in the tool closed within its time limit this time and found it
+equivalent, and the control mutant drawn in its place (115) was caught. Mutant 113 is still
+argued below, because the next run may not close that proof.
 
-``core_reset`` now ends with a core reset after both buffers of every lane hold finite blocks,
-then unloaded swaps. Both buffers are invalid after a reset, so the model expects NaN. Before,
-unloaded swaps were only tested after power-up, where the buffers start as all ones (NaN
-anyway). The new case catches ``fill_done`` reset to 1 in the load sequencer (mutant 7): applied
-by hand to a copy of the RTL, it failed 3 checks, such as ``slot(5,0) got 45192d38 exp
-7fc00000``.
+In both runs the tool set aside 21 mutants by its own rule (a RAM's idle pins, unused reads, scan
+mode) and redrew them, and proved 3 mutants equivalent itself, with 5 control mutants in the first
+run and 6 in the second. Old mutant 21 was a row-scale SRAM's chip enable stuck at 1.
 
-``counters`` runs 65,535 writes beside 65,535 transfers and reads ``STREAM_COUNT`` and
-``WRITE_COUNT`` at 0xFFFF, 0x10000 and 0x10001. It catches a stuck increment of the upper half
-of the write counter (mutant 13): applied by hand, the read at 0x10000 gave 0.
+Each survivor was first run again by hand in the sign-off's own build of the bench
+(``+signoff_mutant=N``). Every run passed, and the order_breaks run of mutant 9 printed the same
+trace as the unmutated RTL (every write at the same edge, the same waits behind order breaks).
 
-Every other run passed with each hand-applied mutant, and every run passed on the real RTL from
-both an all-ones and an all-zeros start.
-
-Survivors
----------
-
-* Mutant 3, the test-enable pin of a tile's second write-stage clock gate inverted. ``scan_en``
-  is 0 in functional mode, so the gate only stays open. Its registers copy the tile's write
-  input registers, which change only in a cycle that carries a write or in the write-path reset,
-  and a reload of the same values changes nothing.
-* Mutant 21, a row-scale SRAM's chip enable stuck at 1. The extra reads fall in idle cycles, and
-  the gather takes read data only on the edge after a load's own read.
-* Control mutant 90, bit 28 of the stream counter stuck at 0 on the upper adder's input. The
-  input is allowed, but it needs 2\ :sup:`28` transfers (several hours of simulation), and the
-  bench cannot preset the counter.
-* Control mutant 96, a fill byte enable stuck at 1 in a lane buffer. The last write step of every
-  load writes that byte again with the right value.
-* Control mutant 111, a lane's ``stage_valid`` without its reset. A core reset lasts at least 64
-  cycles with the tile's stream register held at 0, so the flag clears within 8 cycles anyway.
-* Control mutants 99 and 110, the reset term lost from the spine's stage-3 operand gate and from
-  a tile's operand gate. The registers behind them load different values only during a core
-  reset, which reach ``res_data`` only while ``res_valid`` is 0. The specification leaves
-  ``res_data`` undefined then, so no check against the model can see them.
-
-Not run
+Outcome
 -------
 
-The new cases were not built at LANES = 1 and 3, whose regression runs neither ``core_reset`` nor
-``counters``. With a random start of every register, each top bench run stops at about 1 ns on
-the two assertions of the west band's clock-gate rules, which sample ``rst`` before reset has
-taken effect. The sign-off command does not start the RTL that way, but the assertions do not
-guard against an unknown reset at time 0.
+========  =======  ==========================================  ==========================
+Mutant    Draw     Change                                      Outcome
+========  =======  ==========================================  ==========================
+2         all      test-enable pin of ``u_gate_late`` in       open, argued below
+                   ``u_tile_5.u_wbuf`` inverted
+9         all      skid term of ``skid_next_valid`` stuck at   open, argued below
+                   1 (``rtl/twa_west.sv`` line 682)
+90        control  bit 28 of the stream counter stuck at 0     open, needs 2\ :sup:`28`
+                   at the upper adder's input                  transfers
+96        control  byte enable 28 of lane 1's buffer 0 in      open, argued below
+                   tile 5 stuck at 1
+99        control  reset term lost from the spine's stage-3    open, shows only in
+                   operand gate                                ``res_data`` while
+                                                               ``res_valid`` is 0
+112       control  operand gate of tile 3 always enabled       open, argued below
+                   (``core_reset`` term stuck at 1)
+113       control  lane 0 of tile 0 loses the reset of         argued below, proved by
+                   ``stage_valid``                             the tool in the second run
+========  =======  ==========================================  ==========================
+
+No bench case was added. For every survivor but 90, the argument below shows that no input
+sequence at the ports changes an output that the specification defines, so a check against the
+model cannot see it. Mutant 90 needs more transfers than a bench run can send.
+
+Mutant 9, argued unreachable
+----------------------------
+
+``skid_next_valid`` feeds only the hold terms of ``write_next``, the next value of ``wr_ready``.
+The mutant therefore behaves exactly as the RTL if ``write_next`` with the mutated term equals
+``write_next`` in every reachable state of the RTL. A property check of that on a copy of the
+west band, made with an open model checker from a start of zeros with ``scan_en`` low and both
+reset stages free, held, and refuted a copy with the term stuck at 0. It is not kept in the
+project, because the team's equivalence tool was not tried on it first; a proof with that tool
+is the next step, and until then the mutant counts as open.
+
+The check took 595 s, and the refutation 4 s (a counterexample at step 7). The mutated term can only matter in a cycle with ``wr_ready`` at 0
+and the skid entry empty or issuing. The port closes for a held order break on ``drain_next`` of
+the break's tile, so it reopens in the very cycle in which the break issues. While it is closed
+for a load, no write issues, and every drain counter has reached 0 before the load may start.
+
+Open survivors
+--------------
+
+Mutant 2
+  The gate is always open in functional mode, so the row stage of tile 5's write path reloads in
+  every cycle from the tile's write input registers. Those registers change only at an edge that
+  carries a write or during the write-path reset, so between writes the row stage reloads the
+  values of the last write, and the row-scale word, which it merges slot by slot, is merged with
+  the same row again. At the end of the write-path reset the row stage takes one more value than
+  the RTL does, but that value is not used until the first write after the reset. That write
+  always has ``wr_first`` = 1, because the core reset closed every burst and no write is accepted
+  before the write-path reset ends, so it rewrites all four slots of the row-scale word and
+  restarts the column maxima. At the tile's own
+  ports a first write without ``wr_first`` would show it, which the west band never sends.
+
+Mutant 90
+  The input is allowed, but bit 28 takes 2\ :sup:`28` transfers (several hours of simulation),
+  and the bench cannot preset the counter. ``counters`` covers the carry into the upper half.
+
+Mutant 96
+  Byte 28 of the buffer is written at every step of a fill that targets the buffer, not only at
+  its own step. Its own step is the last one that writes the lane (step 1 of a row load, step 7
+  of the lane's chunk in a column load), so the byte ends with the right value before the buffer
+  can be used. During a core reset the byte also takes the fill data, but a reset makes both
+  buffers invalid (the lanes give NaN), and the next load rewrites every byte.
+
+Mutant 99
+  The stage-3 operand registers no longer load during a core reset. After the reset they hold
+  the last operands sent before it, where the RTL holds those on the operand pins in the last
+  reset cycles. Tiles 3 and 7 take them into their lanes during the reset, and the difference
+  reaches ``res_data`` through the east band, which loads in every reset cycle. It stays there
+  only until the first result, while ``res_valid`` is 0. The specification leaves ``res_data``
+  undefined then, so no check against the model can see it.
+
+Mutant 112
+  Tile 3's operand register loads in every cycle instead of only behind ``op_stream``. The lanes'
+  first stage loads only in a cycle with the stream register at 1, which is set at the same edge
+  as the operand register, so every transfer still meets its own operands. What the lanes take
+  from it differs only in the first cycle of a core reset, where the RTL keeps the old operands
+  and the mutant takes the new ones. The lane stages, the tile's result register and the east
+  band load in every reset cycle, about 24 stages in all, so the difference leaves them long
+  before the 88-cycle reset ends. Until then it can show in ``res_data`` while ``res_valid`` is 0.
+
+Mutant 113
+  ``stage_valid`` of lane 0 in tile 0 then shifts in the tile's stream register during a reset
+  instead of clearing. The stream register clears at the first reset edge, so ``stage_valid`` is
+  0 after 9 reset cycles, and during the reset every stage loads and the tile's ``res_valid`` is
+  held at 0 anyway. The argument counted a 64-cycle reset before commit 51449ec. The core reset
+  now lasts at least 88 cycles at every tile (the stretch counter starts at ``RESET_CYCLES`` - 1
+  = 87 once the synchronized ``rst_n`` is seen low), far more than the 9 needed.
+
+Not checked
+-----------
+
+The benches were not run at LANES = 1 and 3 for these mutants. The proof of mutant 9 starts
+from zeros, as the mutant check's own prover does, and not from every power-up state.
