@@ -365,3 +365,14 @@ and holds the figures that later sign-off runs of the tile are compared with.
      - n/m
      - top 28 of 30 and 16 of 20 caught, tile 30 of 30 and 18 of 20; survivors argued
      - `mutants-top-survivors.rst <mutants-top-survivors.rst>`_
+   * - ci-7
+     - d50e44c
+     - both
+     - GDS
+     - as route-5
+     - n/m
+     - n/m
+     - 0
+     - 0
+     - clean clone, empty HOME: make ci passed in 34 min with the lanes side by side (all 26 parts)
+     - (CI trial)
