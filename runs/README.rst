@@ -376,3 +376,25 @@ and holds the figures that later sign-off runs of the tile are compared with.
      - 0
      - clean clone, empty HOME: make ci passed in 34 min with the lanes side by side (all 26 parts)
      - (CI trial)
+   * - route-7
+     - 8769760 and a trial budget
+     - tile
+     - global route
+     - +3.1
+     - 0
+     - n/m
+     - n/m
+     - n/m
+     - tile scan pins at 520 ps instead of 450: tile margins +16.8, -14.6, +3.1; not kept
+     - `route-5.rst <route-5.rst>`_
+   * - handoff-5
+     - 8769760
+     - both
+     - hand-off views of route-5
+     - +21.4
+     - 0
+     - +4.0 (FF)
+     - n/m
+     - n/m
+     - 26 views and manifest; ports read back unchanged; top as the flow, sign-off 7 ps lower
+     - `route-5.rst <route-5.rst>`_

@@ -100,6 +100,21 @@ edge, estimated 20 to 25% slow: alone over the tiles on M7 they have less coupli
 table, and a table fitted on the top itself still left 16.7%). Flat timing: SS setup +20.5 ps,
 FF hold -0.8 ps on ``op_data[1331]`` into its input register (boundary +29.0 ps).
 
+Hand-off views
+--------------
+
+``make handoff`` on route-5 (5.5 minutes, 2 threads) wrote 26 views of both levels with their
+manifest. Read back in fresh sessions from the written netlist, SPEF and standalone constraints,
+every port's times were unchanged, and the top read +21.4 ps of setup at SS and +4.0 ps of hold at
+FF in functional mode, the flow's own figures. Sign-off read +14.5 and +1.8 ps on the same layout
+(signoff-top-5a): its extraction prices the clock tree about 1% slower, which the route-4 views
+had shown the same way (-12.7 against -10.5 ps).
+
+A tighter budget of 520 ps for the tile's scan pins (against 450), tried so that the tile would
+drive its scan outputs sooner for the top, took the tile's own margins from +73.3, +37.2 and
++22.4 ps to +16.8, -14.6 and +3.1 ps after placement, tree and global route; the trial (route-7)
+was stopped there.
+
 Not checked
 -----------
 
