@@ -398,3 +398,14 @@ and holds the figures that later sign-off runs of the tile are compared with.
      - n/m
      - 26 views and manifest; ports read back unchanged; top as the flow, sign-off 7 ps lower
      - `route-5.rst <route-5.rst>`_
+   * - route-8
+     - 8769760 and a trial setting
+     - top
+     - GDS
+     - +4.7
+     - 0
+     - +15.1 (FF)
+     - 0
+     - n/m
+     - hold margin 20 ps instead of 10: margins +2.6, -68.2, +19.1; 23,115 hold buffers; not kept
+     - `route-5.rst <route-5.rst>`_
