@@ -115,11 +115,11 @@ drive its scan outputs sooner for the top, took the tile's own margins from +73.
 +22.4 ps to +16.8, -14.6 and +3.1 ps after placement, tree and global route; the trial (route-7)
 was stopped there.
 
-A hold margin of 20 ps for the top's repairs after the tree and at global route, in place of
-10, tried against the 0.8 ps hold miss of flat timing (route-8), met the global-route margin
-(+19.1 ps) and left +15.1 ps of hold at FF after the routed repair, but only +4.7 ps of setup
-against +21.4, with 15,849 hold buffers inserted after the tree against 11,932 (23,115 routed against 20,160).
-It was not kept.
+A hold margin of 20 ps for the top's repairs after the tree and at global route, in place of 10,
+tried against the 0.8 ps hold miss of flat timing (route-8), met the global-route margin (+19.1
+ps) and left +15.1 ps of hold at FF after the routed repair, but only +4.7 ps of setup against
++21.4, with 15,849 hold buffers inserted after the tree against 11,932 (23,115 routed against
+20,160). It was not kept.
 
 Not checked
 -----------
