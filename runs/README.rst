@@ -409,3 +409,15 @@ and holds the figures that later sign-off runs of the tile are compared with.
      - n/m
      - hold margin 20 ps instead of 10: margins +2.6, -68.2, +19.1; 23,115 hold buffers; not kept
      - `route-5.rst <route-5.rst>`_
+   * - signoff-top-5
+     - 4df06ac (run at d50e44c)
+     - top
+     - whole sign-off run
+     - met
+     - 0
+     - met (FF)
+     - 0
+     - see record
+     - fails clocks only among the items reported by the excerpt: clock slew at TT 71.0 ps against
+       60 on 116 pins; IR 1.10% and 1.18%; mutants, audit, LVS, routing pass
+     - `signoff-top-5.txt <signoff-top-5.txt>`_
