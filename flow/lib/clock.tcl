@@ -147,6 +147,7 @@ proc place_gates_at_sinks {} {
     if {[llength $xs] == 0} {
       continue
     }
+    join_group_of_loads $inst $net
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
@@ -154,6 +155,97 @@ proc place_gates_at_sinks {} {
     incr moved
   }
   puts "clock: $moved clock gates moved to their registers"
+}
+
+# Move the tree's leaf buffers to their registers, and the first buffer
+# below each clock gate to the buffers it drives
+# The tree builder left some leaves up to 55 um from their registers, where
+# the rows had room, and sign-off read 71 ps of slew at TT on their pins.
+proc place_leaves_at_sinks {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} {
+      continue
+    }
+    if {[move_to_loads $inst]} {
+      lappend leaves $inst
+    }
+  }
+  set roots 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_0_* [$inst getName]]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    set gated 0
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT" && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gated 1
+      }
+    }
+    if {$gated && [move_to_loads $inst]} {
+      incr roots
+    }
+  }
+  puts "clock: [llength $leaves] leaf buffers and $roots gated roots moved to their loads"
+}
+
+proc move_to_loads {inst} {
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set output $iterm
+    }
+  }
+  if {$output eq "" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [iterm_location $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} {
+    return 0
+  }
+  join_group_of_loads $inst [$output getNet]
+  set master [$inst getMaster]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [ord::dbu_to_microns [$master getWidth]] / 2.0}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [ord::dbu_to_microns [$master getHeight]] / 2.0}]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  return 1
+}
+
+# Put a clock cell into the placement group of the cells it drives
+# A group's region fences other cells out, so a leaf or gate of registers in
+# a region was legalized onto the region's edge, 25 um from its registers.
+proc join_group_of_loads {inst net} {
+  if {[$inst getGroup] ne "NULL"} {
+    return
+  }
+  set groups {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      set group [[$iterm getInst] getGroup]
+      if {$group eq "NULL"} {
+        return
+      }
+      if {[lsearch -exact $groups [$group getName]] < 0} {
+        lappend groups [$group getName]
+      }
+    }
+  }
+  if {[llength $groups] == 1} {
+    [[ord::get_db_block] findGroup [lindex $groups 0]] addInst $inst
+  }
 }
 
 # Clock arrival at a pin at one corner, midway between early and late, in ps

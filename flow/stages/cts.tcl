@@ -22,8 +22,15 @@ set tree_options [list -max_skew $tree_max_skew -apply_ndr none -buf_list $tree_
 if {[info exists tree_max_sink_slew]} {
   lappend tree_options -max_sink_slew $tree_max_sink_slew
 }
+if {[info exists tree_cluster_size]} {
+  lappend tree_options -sink_clustering_size $tree_cluster_size \
+    -sink_clustering_max_diameter $tree_cluster_diameter
+}
 clock_tree_synthesis {*}$tree_options
 attach_to_register_tree $detached $macro_clock_buffer
+if {[info exists leaves_at_sinks] && $leaves_at_sinks} {
+  place_leaves_at_sinks
+}
 detailed_placement
 
 # Read the constraints again against the tree

@@ -86,6 +86,12 @@ set gate_tolerance 10
 # at 60 ps the tree took 310 to 730 ps, with 20 ps less skew.
 set tree_max_skew 60
 set tree_max_sink_slew 50
+# Leaves of up to 60 registers with 75 um of wire on the lower layers read
+# 71 ps of slew at TT in sign-off, whose limit is 60 ps: leaves are kept
+# smaller and placed among their registers.
+set tree_cluster_size 24
+set tree_cluster_diameter 12
+set leaves_at_sinks 1
 set hold_margin 10
 
 # Routing
