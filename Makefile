@@ -259,11 +259,13 @@ ci_goals_regress := regress THREADS=$(CI_CHECK_THREADS)
 # Each part gets a make of its own with -j1. A make that shared the jobserver
 # would take a lane's free slot and start a second layout stage beside the
 # first. The last line of the part's log gives its exit status.
-ci_run = mkdir -p $(CI_LOGS); echo "ci: $(1) started $$(date +%T)"; \
-  $(MAKE) -j1 --no-print-directory $(2) > $(CI_LOGS)/$(1).log 2>&1; status=$$?; \
-  echo "ci: $(1) exit $$status" >> $(CI_LOGS)/$(1).log; \
-  if [ $$status -eq 0 ]; then echo "ci: $(1) passed $$(date +%T)"; \
-  else echo "ci: $(1) FAILED $$(date +%T), see $(CI_LOGS)/$(1).log"; fi
+# $(call lane_run,NAME,LOGS,PART,GOALS) serves the sign-off lanes too.
+lane_run = mkdir -p $(2); echo "$(1): $(3) started $$(date +%T)"; \
+  $(MAKE) -j1 --no-print-directory $(4) > $(2)/$(3).log 2>&1; status=$$?; \
+  echo "$(1): $(3) exit $$status" >> $(2)/$(3).log; \
+  if [ $$status -eq 0 ]; then echo "$(1): $(3) passed $$(date +%T)"; \
+  else echo "$(1): $(3) FAILED $$(date +%T), see $(2)/$(3).log"; fi
+ci_run = $(call lane_run,ci,$(CI_LOGS),$(1),$(2))
 
 # A failed layout part stops its lane and the checks that read its files. A
 # failed check lets its lane go on, and the summary fails the run.
@@ -278,8 +280,9 @@ $(addprefix ci-,$(CI_CHECKS)): ci-%:
 	  EQUIV_THREADS=$(CI_CHECK_THREADS) TIMING_THREADS=$(CI_CHECK_THREADS))
 
 # Order within each lane
-ci_chain = $(if $(word 2,$(1)),$(eval ci-$(word 2,$(1)): | ci-$(firstword $(1))) \
-  $(call ci_chain,$(wordlist 2,$(words $(1)),$(1))))
+# $(call ci_chain,PARTS,PREFIX): PREFIX is ci unless given.
+ci_chain = $(if $(word 2,$(1)),$(eval $(or $(2),ci)-$(word 2,$(1)): | $(or $(2),ci)-$(firstword $(1))) \
+  $(call ci_chain,$(wordlist 2,$(words $(1)),$(1)),$(2)))
 $(call ci_chain,$(CI_LAYOUT))
 $(call ci_chain,$(CI_FUNCTION))
 $(call ci_chain,$(CI_CHECKS))
@@ -296,30 +299,66 @@ ci-parts: $(addprefix ci-,$(CI_PARTS))
 # Summary of the parts
 # A part that crashed leaves no status line, and one that never started leaves
 # no log. Both fail the run.
+# $(call lane_summary,NAME,LOGS,PARTS)
+lane_summary = failed=0; for part in $(3); do log=$(2)/$$part.log; \
+	  if [ ! -f $$log ]; then echo "$(1): $$part did not run, no $$log"; failed=1; \
+	  elif [ "$$(tail -n 1 $$log)" != "$(1): $$part exit 0" ]; then \
+	    echo "$(1): $$part FAILED, end of $$log:"; tail -n 40 $$log; failed=1; fi; done; \
+	if [ $$failed -ne 0 ]; then echo "$(1): FAILED"; exit 1; fi; \
+	echo "$(1): all $(words $(3)) parts passed"
+
 ci: check-tools
 	@rm -rf $(CI_LOGS)
 	-$(MAKE) -k -j 3 --no-print-directory ci-parts
-	@failed=0; for part in $(CI_PARTS); do log=$(CI_LOGS)/$$part.log; \
-	  if [ ! -f $$log ]; then echo "ci: $$part did not run, no $$log"; failed=1; \
-	  elif [ "$$(tail -n 1 $$log)" != "ci: $$part exit 0" ]; then \
-	    echo "ci: $$part FAILED, end of $$log:"; tail -n 40 $$log; failed=1; fi; done; \
-	if [ $$failed -ne 0 ]; then echo "ci: FAILED"; exit 1; fi; \
-	echo "ci: all $(words $(CI_PARTS)) parts passed"
+	@$(call lane_summary,ci,$(CI_LOGS),$(CI_PARTS))
 
 # Every level from a clean checkout to GDS, the whole sign-off command at each
-# level, and the project's own checks. Each step runs even when one before it
-# fails, and the target fails if any did.
-SIGNOFF_CHECKS := margins scan-shift flat-timing rc-correlation slvt equiv check-routed regress
+# level, and the project's own checks, in three lanes as in CI. The tile's
+# sign-off runs beside the top's layout, and the top's waits for the tile's,
+# which must have judged the GDS that the top merges. The checks run beside
+# the top's sign-off. Each part runs even when one before it fails, unless it
+# reads a layout that failed, and the target fails if any part did.
+SIGNOFF_CHECKS := margins scan-shift flat-timing rc-correlation slvt equiv check-routed clock-report regress
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_LOGS := $(BUILD)/signoff/logs
+SIGNOFF_LAYOUT := tile-layout top-layout
+SIGNOFF_RUNS := $(addprefix level-,$(LEVELS))
+SIGNOFF_PARTS := $(SIGNOFF_LAYOUT) $(SIGNOFF_RUNS) $(SIGNOFF_CHECKS)
 
-.PHONY: signoff
+signoff_goals_tile-layout := tech tile-gds tile-views tile-image
+signoff_goals_top-layout := top-gds top-image
+
+.PHONY: signoff signoff-parts $(addprefix signoff-level-,$(LEVELS)) \
+  $(addprefix signoff-part-,$(SIGNOFF_PARTS))
+
+# One level's whole sign-off run
+$(addprefix signoff-level-,$(LEVELS)): signoff-level-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$* $(SIGNOFF_FLAGS)
+
+$(addprefix signoff-part-,$(SIGNOFF_LAYOUT)): signoff-part-%:
+	+@$(call lane_run,signoff,$(SIGNOFF_LOGS),$*,$(signoff_goals_$*)); exit $$status
+
+$(addprefix signoff-part-,$(SIGNOFF_RUNS)): signoff-part-level-%:
+	+@$(call lane_run,signoff,$(SIGNOFF_LOGS),level-$*,signoff-level-$*); \
+	  grep -E '^SIGNOFF ' $(SIGNOFF_LOGS)/level-$*.log | tail -n 1 || true
+
+$(addprefix signoff-part-,$(SIGNOFF_CHECKS)): signoff-part-%:
+	+@$(call lane_run,signoff,$(SIGNOFF_LOGS),$*,$(or $(ci_goals_$*),$*) \
+	  EQUIV_THREADS=$(CI_CHECK_THREADS) TIMING_THREADS=$(CI_CHECK_THREADS))
+
+# Order of the lanes
+signoff-part-top-layout: | signoff-part-tile-layout
+signoff-part-level-twa_tile: | signoff-part-tile-layout
+signoff-part-level-twa_top: | signoff-part-top-layout signoff-part-level-twa_tile
+signoff-part-$(firstword $(SIGNOFF_CHECKS)): | signoff-part-top-layout
+$(call ci_chain,$(addprefix part-,$(SIGNOFF_CHECKS)),signoff)
+
+signoff-parts: $(addprefix signoff-part-,$(SIGNOFF_PARTS))
+
 signoff: check-tools
-	@$(MAKE) route images
-	@status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level || status=1; done; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  echo "signoff: make $$check"; $(MAKE) -k $$check || { echo "signoff: $$check FAILED"; status=1; }; done; \
-	if [ $$status -ne 0 ]; then echo "signoff: not signed off, see the failures above"; fi; exit $$status
+	@rm -rf $(SIGNOFF_LOGS)
+	-$(MAKE) -k -j 3 --no-print-directory signoff-parts
+	@$(call lane_summary,signoff,$(SIGNOFF_LOGS),$(SIGNOFF_PARTS))
 
 # Tile size at each lane count, for the choice of LANES
 LANE_COUNTS := 1 2 3
