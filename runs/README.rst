@@ -421,3 +421,82 @@ and holds the figures that later sign-off runs of the tile are compared with.
      - fails clocks only among the items reported by the excerpt: clock slew at TT 71.0 ps against
        60 on 116 pins; IR 1.10% and 1.18%; mutants, audit, LVS, routing pass
      - `signoff-top-5.txt <signoff-top-5.txt>`_
+   * - route-9a
+     - fd28498's leaf settings without the groups, on route-5's placement
+     - top
+     - GDS
+     - +7.6
+     - 0
+     - +14.6 (FF)
+     - 0
+     - 0
+     - clock-pin slew at TT 59.5 ps (0 pins over 60); one data net at 435 ps of slew, so sign-off's
+       electrical item failed
+     - `route-9.rst <route-9.rst>`_
+   * - route-9b
+     - leaves moved, stock leaf size, on route-5's placement
+     - top
+     - GDS
+     - +5.6
+     - 0
+     - +15.0 (FF)
+     - 0
+     - 0
+     - clock-pin slew at TT 84.5 ps, 124 pins over 60
+     - `route-9.rst <route-9.rst>`_
+   * - route-9c
+     - fd28498, on route-5's placement
+     - top
+     - GDS
+     - +15.7
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - clock-pin slew at TT 30.9 ps; sign-off's slack (+18.8, +11.2 ps) and electrical items pass
+     - `route-9.rst <route-9.rst>`_
+   * - route-9
+     - d8242b2 (make signoff, clean clone)
+     - tile
+     - GDS
+     - +24.1
+     - 0
+     - +16.3 (FF)
+     - 0
+     - 0
+     - identical to route-5's tile; margins +73.3, +37.2, +22.4, +24.1 (all met); SLVT 8.4%
+     - `route-9.rst <route-9.rst>`_
+   * - route-9
+     - d8242b2 (make signoff, clean clone)
+     - top
+     - GDS
+     - +15.7
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 82,026 cells routed, 14,150 hold buffers; margins +2.6, -54.3, +15.6, +7.3; SLVT 21.6%;
+       flat timing met at SS and FF
+     - `route-9.rst <route-9.rst>`_
+   * - ci-8
+     - d8242b2
+     - both
+     - make ci, clean clone, empty HOME
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - all 26 parts passed in 2,033 s
+     - `route-9.rst <route-9.rst>`_
+   * - signoff-tile-9
+     - d8242b2 (make signoff)
+     - tile
+     - whole sign-off run
+     - +31.3
+     - 0
+     - +16.2 (FF)
+     - 0
+     - 0 (48 of 240 windows)
+     - SIGNOFF PASS, recorded; IR 0.38% and 0.33%, 45.3 mW; clock-pin slew 33.9 ps at TT
+     - `signoff-tile-9.txt <signoff-tile-9.txt>`_
