@@ -4,8 +4,8 @@ Runs
 One row a run that decided something. Timing is setup at SS with 5% OCV and 25 ps of uncertainty;
 before the clock tree it uses ideal clocks, so hold, overflow and DRC are not measured yet (n/m).
 Each record named in the last column gives the paths, the diagnosis and the fix.
-``signoff.csv`` is written by ``signoff run signoff/twa_tile.toml --record`` (run signoff-tile-5)
-and holds the figures that later sign-off runs of the tile are compared with.
+``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` (runs signoff-tile-10 and
+signoff-top-10) and holds the figures that later sign-off runs of each level are compared with.
 
 .. list-table::
    :header-rows: 1
@@ -500,3 +500,47 @@ and holds the figures that later sign-off runs of the tile are compared with.
      - 0 (48 of 240 windows)
      - SIGNOFF PASS, recorded; IR 0.38% and 0.33%, 45.3 mW; clock-pin slew 33.9 ps at TT
      - `signoff-tile-9.txt <signoff-tile-9.txt>`_
+   * - route-10
+     - d8242b2 (make signoff, clean clone)
+     - tile
+     - GDS
+     - +24.1
+     - 0
+     - +16.3 (FF)
+     - 0
+     - 0
+     - identical to route-9; margins all met
+     - `route-10.rst <route-10.rst>`_
+   * - route-10
+     - d8242b2 (make signoff, clean clone)
+     - top
+     - GDS
+     - +15.7
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - identical to route-9; margins +2.6, -54.3, +15.6, +7.3; RC correlation 2.24% / 42.79%
+     - `route-10.rst <route-10.rst>`_
+   * - signoff-tile-10
+     - d8242b2 (make signoff)
+     - tile
+     - whole sign-off run, then release run
+     - +31.3
+     - 0
+     - +16.2 (FF)
+     - 0
+     - 0 (48 of 240 windows)
+     - SIGNOFF PASS, recorded; release run SIGNOFF PASS (29 items)
+     - `signoff-tile-10.txt <signoff-tile-10.txt>`_
+   * - signoff-top-10
+     - d8242b2 (make signoff)
+     - top
+     - whole sign-off run
+     - +18.8
+     - 0
+     - +11.2 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS, recorded; IR 0.87% and 0.84%, 449.0 mW; clock-pin slew 30.9 ps at TT
+     - `signoff-top-10.txt <signoff-top-10.txt>`_
