@@ -8,10 +8,10 @@ clock ``pclk`` at 10 ns, and has two resets. Your chip places 256 copies of it. 
 what each copy needs from the chip around it. The ports and registers are specified in
 *Malegaon-TWA ports and registers* and the design in *Malegaon-TWA specification*.
 
-Each figure names the run that made it. The layout figures come from run route-5 (the tile laid
-out at commit ec7f54c, the top at commit 4df06ac, with the same tile inputs). Where a figure comes
-from sign-off and route-5's own sign-off run is not yet recorded here, the figure is that of
-route-4 (runs signoff-tile-4 and signoff-top-4).
+Each figure names the run that made it. The layout figures come from run route-10, which built
+both levels from a clean clone at commit d8242b2. Its tile is the tile of run route-5, rebuilt
+identical, because none of the tile's inputs changed. A figure from sign-off names its sign-off
+run.
 
 
 Outline and pins
@@ -22,7 +22,7 @@ rows (0.27 um). The tiles stand in two rows of four about a west-east spine, and
 has no pins. The abstract obstructs M1 to M9 over the whole outline, so none of your wires may
 cross the block, and your supply reaches it from above M9.
 
-.. list-table:: Outline (route-5, final DEF)
+.. list-table:: Outline (route-10, final DEF)
    :header-rows: 1
    :widths: 50 50
 
@@ -42,7 +42,7 @@ M6, and pins on the south edge the vertical layers M5 and M7. The floorplan fixe
 span of each group of pins. Within a span the flow places the pins anew in every layout, so take
 their exact places from the release's LEF.
 
-.. list-table:: Pin placement (route-5, final DEF)
+.. list-table:: Pin placement (route-10, final DEF)
    :header-rows: 1
    :widths: 10 36 12 42
 
@@ -52,10 +52,10 @@ their exact places from the release's LEF.
      - Position
    * - West
      - ``op_valid``, ``op_stream``, ``op_swap``, ``op_load``, ``op_sel``, ``op_ready``,
-       ``op_loaded``, ``wr_valid``, ``wr_tile``, ``wr_row``, ``wr_blk``, ``wr_ready`` (36 pins)
+       ``op_loaded``, ``wr_valid``, ``wr_tile``, ``wr_row``, ``wr_blk``, ``wr_ready`` (30 pins)
      - M4, M6
      - y = 195.0 to 199.0 um, beside the control logic at the middle of the spine (195.1 to
-       197.7 um used)
+       197.6 um used)
    * - West
      - ``op_data`` and ``wr_data`` (2,376 pins)
      - M4, M6
@@ -285,7 +285,7 @@ straps of its grid, which run north and south over the whole block. Connect your
 from above, through V9, because the drop figures below assume that each strap is fed along its
 length.
 
-.. list-table:: Supply pins (route-5, final DEF)
+.. list-table:: Supply pins (route-10, final DEF)
    :header-rows: 1
    :widths: 40 60
 
@@ -377,7 +377,7 @@ top's own ``clk`` registers use bits 64 to 74 and its ``pclk`` registers bit 75.
 flip-flops have only an inverted output, so a chain inverts its data at every stage, and your test
 program must allow for it.
 
-.. list-table:: Scan chains (route-5, scan chain reports of both levels)
+.. list-table:: Scan chains (route-10, scan chain reports of both levels)
    :header-rows: 1
    :widths: 30 12 22 36
 
