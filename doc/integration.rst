@@ -99,7 +99,7 @@ master. The delays differ between the corners, so a fixed delay that matches one
 other unbalanced, and your clock tree to the neighbours must track the block's tree from SS to FF.
 The top treats each of its tiles in the same way.
 
-.. list-table:: Mean clock arrival from the clock pin (binding, route-5)
+.. list-table:: Mean clock arrival from the clock pin (binding, route-10)
    :header-rows: 1
    :widths: 12 10 10 68
 
@@ -108,22 +108,20 @@ The top treats each of its tiles in the same way.
      - FF
      - Register nearest the mean, at SS and at FF
    * - ``clk``
-     - 450 ps
-     - 283 ps
-     - ``u_spine.south[2][3][12]``, ``u_west.in_data[1103]``
+     - 489 ps
+     - 300 ps
+     - ``u_spine.south[3][3][3]``, ``u_west.in_data[1083]``
    * - ``pclk``
-     - 54 ps
+     - 55 ps
      - 32 ps
-     - ``u_apb.apb_pslverr``, ``u_apb.scratch[5]``
+     - ``u_apb.apb_prdata[29]``, ``u_cdc.held_wdata[1]``
 
-The delays were measured on the routed database of run route-5 in a timing session with one
+The delays were measured on the routed database of run route-10 in a timing session with one
 corner loaded, the block's functional constraints (a ``BUFx4_ASAP7_75t_R`` driving the pin) and
-parasitics extracted with the kit's rules, as the block's view stage does. The same session read
-route-4 within 6 ps of its sign-off figures (522 and 329 ps for ``clk``, 57 and 34 ps for ``pclk``
-in signoff-top-4). With an ideal edge at the pin instead, route-5 reads 419 and 272 ps for
-``clk`` and 42 and 26 ps for ``pclk``, so the driving buffer accounts for about 31 ps of the
-``clk`` delay at SS and 11 ps at FF. A new clock tree changes these delays, and the sign-off run
-of the release gives the values that bind.
+parasitics extracted with the kit's rules, as the block's view stage does. With an ideal edge at
+the pin instead, route-10 reads 480 and 296 ps for ``clk`` and 43 and 27 ps for ``pclk``, so the
+driving buffer accounts for about 10 ps of the ``clk`` delay at SS and 4 ps at FF. A new clock
+tree changes these delays, and the sign-off run of the release gives the values that bind.
 
 The mean is taken over every register of the clock in the top, and sign-off holds each port
 register within 37 ps of it at SS. The tiles' own registers do not count, because the top clocks
@@ -401,10 +399,11 @@ program must allow for it.
 Hold ``scan_en`` at 0 in functional mode. In shift, run every clock at 10 ns with ``scan_en`` at 1.
 The constraints hold ``scan_en`` constant in both modes, so they never time a change of it. It
 reaches every SE pin and every clock gate's test enable unregistered, through a buffer tree of its
-own. Timed against the block's ``clk`` tree in route-5, a change of ``scan_en`` at the pin must
-come at least 0.26 ns after a rising edge of ``clk`` at the pin and at least 1.96 ns before the
-next one (SS, the wider of the two corners; FF needs 0.20 and 0.92 ns). Change it near the middle
-of the 10 ns shift cycle, for example from the falling edge of your test clock.
+own. Timed against the ``clk`` trees of both levels in route-10, a change of ``scan_en`` at the
+pin must come at least 0.32 ns after a rising edge of ``clk`` at the pin and at least 2.58 ns
+before the next one (SS, the wider of the two corners; FF needs 0.22 and 1.28 ns). The tiles' SE
+pins set the second figure, and the top's own pins need 1.90 ns. Change it near the middle of
+the 10 ns shift cycle, for example from the falling edge of your test clock.
 
 
 Constraints by mode
