@@ -456,9 +456,9 @@ Hand-off views
 SHA-256, and it fails if a view is missing or empty. Each SDC is read back in a fresh session on
 the netlist, the SPEF and the Liberty views, and the target also fails if the SDC sources a file,
 calls a procedure or gives other port times than the constraints it was written from. The worst
-slacks of these sessions are collected in ``build/handoff/slack.tsv``. On route-4 they read
--12.7 ps of setup at SS and +7.2 ps of hold at FF for the top, against -10.5 and +2.8 ps in
-signoff-top-4. Nothing that the target builds is committed.
+slacks of these sessions are collected in ``build/handoff/slack.tsv``. On route-10 they read
++9.1 ps of setup at SS and +10.2 ps of hold at FF for the top, and +24.1 and +16.1 ps for the
+tile, against +31.3 and +16.2 ps in signoff-tile-10. Nothing that the target builds is committed.
 
 .. list-table:: Views of ``twa_top`` (the tile's are named alike)
    :header-rows: 1
@@ -508,8 +508,8 @@ they are closed.
 * The top's drop of route-4 was solved with the tiles drawing no current, because that sign-off
   run found no run of the tile's own to take their power from. The tiles' current crosses the
   top's grid to their M6 pins, so the top's drop with it is larger than 1.24%. It is not measured.
-* ``make handoff`` has so far run on the route-4 databases only. Build the views from the release
-  run.
+* ``make handoff`` last ran on route-10, where it wrote all 26 views and read every port's times
+  back unchanged. Build the views again from the release run.
 * The sign-off limits of the top are still missed on the items below, each listed in
   ``signoff/pending`` with its cause. Route-5 carries changes for the first three and for flat
   timing (the write port registered first, the reset and scan-enable buffers kept from repair, a
