@@ -578,9 +578,10 @@ corner. In practice the clock reaches the block's clock pin earlier, by the port
 insertion delay. The top does this for each tile, and chip integration must do it for the top,
 with the top's delays given in *Malegaon-TWA integration notes*, section Clocks. The tile's delays
 below are the mean clock arrival over its registers, from its clock pin and midway between early
-and late, on the routed and extracted tile of run route-5 (commit ec7f54c). They were read
-in a timing session with one corner loaded and the tile's functional constraints, and they change
-with every new clock tree. The sign-off run of the release gives the values that bind.
+and late, on the routed and extracted tile of run route-10 (commit d8242b2), which is route-5's
+tile rebuilt identical. They were read in a timing session with one corner loaded and the tile's
+functional constraints, and they change with every new clock tree. The sign-off run of the release
+gives the values that bind.
 
 .. list-table:: Tile port register insertion delay (binding)
    :header-rows: 1
