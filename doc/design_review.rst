@@ -6,11 +6,11 @@ The plan of the array was reviewed before design work by working concrete cases 
 recomputing its budgets. Findings R1 to R10 come from that review and C1 to C4 from a second review
 of the corrected plan. Every finding below was fixed in the design or in its documents, and no
 requirement was eased. The table gives each failing case, its severity, the fix and what covers
-it on the current layout (run route-5), either a bench case by its name in the design's test list
-or a check or sign-off item with the run that made it. Where no case runs the failing case, the
-table says so. On route-5 the tile's sign-off run signoff-tile-5 passed. The top's run
-signoff-top-5a was stopped after 39 minutes, and the table gives only the items that it had
-reported, among them ``bench``, in which all 12 top bench runs passed.
+it, either a bench case by its name in the design's test list or a check or sign-off item with the
+run that made it. The project's checks ran on the final layout, run route-10. Where no case runs
+the failing case, the table says so. On route-5 the tile's sign-off run signoff-tile-5 passed.
+The top's run signoff-top-5a was stopped after 39 minutes, and the table gives only the items
+that it had reported, among them ``bench``, in which all 12 top bench runs passed.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -73,7 +73,7 @@ reported, among them ``bench``, in which all 12 top bench runs passed.
        the write path, ``rst`` elsewhere), and the core reset is stretched inside.
      - ``core_reset`` (a five-cycle ``rst_n`` pulse in mid-traffic with a column load
        outstanding, and resets right after row 0 and at row 10 of bursts), the tile bench's
-       ``reset``. The four-state check in ``make regress`` (passed on route-5) applies ``rst_n``
+       ``reset``. The four-state check in ``make regress`` (passed on route-10) applies ``rst_n``
        only at power-up, so the failing case is not run in four states. Losing the reset term of
        the spine's stage-3 operand gate or of a tile's operand gate fails no case (control
        mutants 99 and 110, run signoff-top-4), because those registers differ only while
@@ -85,7 +85,7 @@ reported, among them ``bench``, in which all 12 top bench runs passed.
      - medium
      - The load time is a function of ``op_sel`` (rows 2 reads, columns 8 or 16) that the west band
        computes.
-     - ``make regress``, which passed all 21 runs on route-5. It runs both benches at LANES = 1
+     - ``make regress``, which passed all 21 runs on route-10. It runs both benches at LANES = 1
        and 3, and ``groups`` loads column groups 5 and 10 (columns 15 to 17 and 30 to 32 at
        LANES = 3), in the tile bench with a stream in the same cycle.
    * - R7
@@ -93,7 +93,7 @@ reported, among them ``bench``, in which all 12 top bench runs passed.
        chain that it controls and corrupted every tile chain in shift.
      - medium
      - ``clk``, ``scan_en``, ``scan_in`` and ``scan_out`` are not registered at the tile boundary.
-     - ``make scan-shift`` on route-5, in which 8 of 8 tile chains and 76 of 76 top chains (64 of
+     - ``make scan-shift`` on route-10, in which 8 of 8 tile chains and 76 of 76 top chains (64 of
        them through the tiles) shift with ``scan_en`` held at the top's pin
    * - R8
      - By the plan's own register rules the latency came to 25 cycles against at most 24, with a
@@ -127,8 +127,8 @@ reported, among them ``bench``, in which all 12 top bench runs passed.
        corner, taken from the tile's views. After the tree, a tile whose registers come more than
        10 ps after the top's mean is tapped higher in the trunk, and an earlier one gets buffers in
        front of its clock pin.
-     - ``make flat-timing`` on route-5 (through the tile boundary, setup +20.5 ps at SS and hold
-       +29.0 ps at FF), ``make clock-report`` on route-5 (tile registers 16.4 ps early to 2.8 ps
+     - ``make flat-timing`` on route-10 (through the tile boundary, setup +5.2 ps at SS and hold
+       +26.7 ps at FF), ``make clock-report`` on route-10 (tile registers 14.0 ps early to 0.4 ps
        late against the top's mean at SS), and the top's ``slack`` in signoff-top-5a, which timed
        the tiles from their views and met setup by 14.5 ps at SS and hold by 1.8 ps at FF
    * - C1
@@ -170,9 +170,9 @@ reported, among them ``bench``, in which all 12 top bench runs passed.
        port budgets). Both passed in signoff-tile-5, with every tile port register within
        10.8 ps of the mean at SS. In signoff-top-5a the top's ``slack`` met (R10), and its
        ``clocks`` is pending. In signoff-top-4 the top's ``clocks`` failed, with port registers
-       up to 42.2 ps from their mean at SS against 37 ps. ``make flat-timing`` on route-5 meets
-       setup and hold through the tile boundary (R10), but misses hold at FF by 0.8 ps on one
-       operand input of the top (``op_data[1331]`` into ``u_west.in_data``).
+       up to 42.2 ps from their mean at SS against 37 ps. ``make flat-timing`` on route-10 meets
+       setup by 5.2 ps at SS and hold by 4.3 ps at FF across both levels, through the tile boundary
+       as well (R10).
    * - C4
      - A burst restarted early needed more column-scale writes than the tile can make. A master
        that breaks order after row 0 again and again adds eight NaN marks a row against one write
