@@ -120,12 +120,15 @@ The delays were measured on the routed database of run route-10 in a timing sess
 corner loaded, the block's functional constraints (a ``BUFx4_ASAP7_75t_R`` driving the pin) and
 parasitics extracted with the kit's rules, as the block's view stage does. With an ideal edge at
 the pin instead, route-10 reads 480 and 296 ps for ``clk`` and 43 and 27 ps for ``pclk``, so the
-driving buffer accounts for about 10 ps of the ``clk`` delay at SS and 4 ps at FF. A new clock
-tree changes these delays, and the sign-off run of the release gives the values that bind.
+driving buffer accounts for about 10 ps of the ``clk`` delay at SS and 4 ps at FF. Sign-off's own
+extraction of the same layout reads 498 and 309 ps for ``clk`` and 55 and 32 ps for ``pclk``
+(signoff-top-10), so it prices the ``clk`` tree 8 to 9 ps slower. A new clock tree changes these
+delays, and the sign-off run of the release gives the values that bind.
 
 The mean is taken over every register of the clock in the top, and sign-off holds each port
-register within 37 ps of it at SS. The tiles' own registers do not count, because the top clocks
-each tile's pin early by the tile's insertion delay.
+register within 37 ps of it at SS. In signoff-top-10 the farthest of the 2,944 ``clk`` port
+registers stands 21.2 ps from the mean at SS. The tiles' own registers do not count, because the
+top clocks each tile's pin early by the tile's insertion delay.
 
 
 Port timing
@@ -330,11 +333,11 @@ length.
 The static drop limit of 2% a rail is shared out inside the block: 0.6% in each tile from its M6
 pins and 1.4% in the top from its M9 pins (the sign-off limits of the two levels). The whole limit
 is therefore spent from the M9 pins down, and none of it is left to your grid. Any drop in your
-grid above the M9 pins adds to the block's and must come from the chip's own budget. Route-4 left
-0.56% (``VDD``) and 0.42% (``VSS``) of the 2% unused, but the top's figure of that run is an
-estimate (see Open items and estimates).
+grid above the M9 pins adds to the block's and must come from the chip's own budget. Route-10
+leaves 0.75% (``VDD``) and 0.83% (``VSS``) of the 2% unused. The top's figure counts each tile's
+current at the power of the tile's own sign-off run.
 
-.. list-table:: Static IR drop, worst point a rail (route-4)
+.. list-table:: Static IR drop, worst point a rail (route-10)
    :header-rows: 1
    :widths: 28 16 18 18 20
 
@@ -345,25 +348,25 @@ estimate (see Open items and estimates).
      - Run
    * - Tile, from its M6 pins
      - 0.6%
-     - 0.37% (2.6 mV)
-     - 0.34% (2.4 mV)
-     - signoff-tile-4
+     - 0.38% (2.7 mV)
+     - 0.33% (2.3 mV)
+     - signoff-tile-10
    * - Top, from its M9 pins
      - 1.4%
-     - 1.07% (7.5 mV)
-     - 1.24% (8.7 mV)
-     - signoff-top-4
+     - 0.87% (6.1 mV)
+     - 0.84% (5.9 mV)
+     - signoff-top-10
    * - Both, added
      - 2.0%
-     - 1.44%
-     - 1.58%
+     - 1.25%
+     - 1.17%
      -
 
-The drop of route-5 is added once its sign-off run is made. Sign-off reads 89.2 mW for the top's
-own cells on the workload run at TT (signoff-top-4) and 45.7 mW for one tile at TT (signoff-tile-4,
-32.8 mW of it in the SRAMs, on its random run), about 455 mW for the block. These are estimates,
-because the SRAMs' power is only what their views and the sign-off limits state, and the activity
-comes from runs without cell delays.
+Sign-off reads 449 mW for the block on the workload run at TT (signoff-top-10). Of that, 86.6 mW
+is the top's own cells, and each tile counts with the 45.3 mW of its own random run at TT
+(signoff-tile-10), 32.8 mW of it in the SRAMs. These are estimates, because the SRAMs' power is
+only what their views and the sign-off limits state, and the activity comes from runs without
+cell delays.
 
 
 Scan
@@ -496,57 +499,43 @@ instance. Otherwise the top's Liberty views stand for the block at each corner.
 Open items and estimates
 ========================
 
-The block is not signed off. These items are open, and the figures they name are estimates until
-they are closed.
+Both levels pass sign-off on route-10 (SIGNOFF PASS in signoff-tile-10 and signoff-top-10), and
+both runs wrote their figures for the record. The release run, which applies the release bars and
+compares its figures with that record, has not been made. The items below are open, and the
+figures they name are estimates until they are closed.
 
 * The SRAMs are the kit's ``fakeram`` macros. Their only timing view is typical, so every path
   through them carries a 10% derate at every corner and every timing figure that rests on them is
   an estimate. They are empty cells in the GDS, and their power is only what their views and the
   sign-off limits state (2.2 mW a 256x128 macro and 0.7 mW a 256x32 macro).
-* The insertion delays of Clocks were measured on route-5 in a one-corner timing session, not
-  yet by sign-off.
-* The top's drop of route-4 was solved with the tiles drawing no current, because that sign-off
-  run found no run of the tile's own to take their power from. The tiles' current crosses the
-  top's grid to their M6 pins, so the top's drop with it is larger than 1.24%. It is not measured.
 * ``make handoff`` last ran on route-10, where it wrote all 26 views and read every port's times
   back unchanged. Build the views again from the release run.
-* The sign-off limits of the top are still missed on the items below, each listed in
-  ``signoff/pending`` with its cause. Route-5 carries changes for the first three and for flat
-  timing (the write port registered first, the reset and scan-enable buffers kept from repair, a
-  new clock tree), and its sign-off run decides them.
+* The project's own aims are still missed on the items below, each listed in ``signoff/pending``
+  with its cause. Sign-off passes with them, and flat timing across both levels meets setup and
+  hold (+5.2 ps at SS and +4.3 ps at FF on route-10).
 
-.. list-table:: Items open in sign-off
+.. list-table:: Items still open
    :header-rows: 1
    :widths: 20 60 20
 
    * - Item
      - Figure
      - Run
-   * - Setup of the top
-     - -10.5 ps at SS on 5 endpoints (the write port's ready logic, a scan input into tile 2,
-       three write-data inputs), hold met
-     - signoff-top-4
-   * - Electrical rules of the top
-     - 0.488 ns of slew at 9 SE pins in shift (limit 0.32 ns), ``presetn`` without its port buffer
-     - signoff-top-4
-   * - Clocks of the top
-     - 2 of 2,947 port registers 42.2 ps from the mean at SS (limit 37 ps), 68.5 ps of clock slew
-       at TT on 68 pins (limit 60 ps)
-     - signoff-top-4
-   * - Record
-     - no signed-off run of the top recorded yet
-     -
    * - Stage margins
-     - tile 13, 21 and 4 ps short after placement, tree and global route, the top short at all four
-       stages
-     - route-4
+     - the top 57.4 ps short of the 60 ps margin after placement and 89.3 ps short of the 35 ps
+       margin after the tree, both met after global route and extraction, the tile met at all
+       four stages
+     - route-10
    * - RC correlation
-     - 23.05% on the top's worst path against 10% (three long scan wires), 0.96% mean
-     - route-4
-   * - Flat timing
-     - -25.3 ps at SS on the top's input ports and -6.8 ps through a tile boundary, hold met at FF
-     - route-4
+     - 42.79% on the top's worst path against 10% (the lone scan wires between the top's scan
+       ports and the tiles' scan pins), 2.24% mean
+     - route-10
+   * - Clock spread
+     - the top's registers 67.6 ps apart at SS on the routed database against the 60 ps aim,
+       47.1 ps at FF
+     - route-10
    * - Surviving mutants
-     - 2 mutants and 5 control mutants in the top, 2 control mutants in the tile, each argued
-       unreachable from the ports
-     - signoff-top-4, signoff-tile-4
+     - 2 mutants and 4 control mutants in the top, 2 control mutants in the tile, each argued
+       unreachable from the ports or, for one control mutant, reachable only after 2\ :sup:`28`
+       transfers
+     - signoff-top-10, signoff-tile-10
