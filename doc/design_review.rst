@@ -7,10 +7,12 @@ recomputing its budgets. Findings R1 to R10 come from that review and C1 to C4 f
 of the corrected plan. Every finding below was fixed in the design or in its documents, and no
 requirement was eased. The table gives each failing case, its severity, the fix and what covers
 it, either a bench case by its name in the design's test list or a check or sign-off item with the
-run that made it. The project's checks ran on the final layout, run route-10. Where no case runs
-the failing case, the table says so. On route-5 the tile's sign-off run signoff-tile-5 passed.
-The top's run signoff-top-5a was stopped after 39 minutes, and the table gives only the items
-that it had reported, among them ``bench``, in which all 12 top bench runs passed.
+run that made it. The project's checks ran on the final layout, run route-10. Scan shift, flat
+timing, the SLVT share, equivalence, the routed-stage gate, the clock report and the regression
+passed there. The top missed its stage margins after placement and after the tree and its RC
+correlation, and neither bears on a finding below. Both sign-off runs on route-10 passed,
+signoff-tile-10 for the tile and signoff-top-10 for the top, whose item ``bench`` passed all 12
+top bench runs. Where no case runs the failing case, the table says so.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -40,8 +42,8 @@ that it had reported, among them ``bench``, in which all 12 top bench runs passe
      - medium
      - A load rides beside any transfer (``op_load``, ``op_sel``), and ``op_stream`` marks the
        transfers that carry operands.
-     - ``workload``, figure ``dots_per_lane_cycle`` (1.0000 in signoff-top-5a), which the top's
-       sign-off item ``goals`` holds to at least 1.0 (pending)
+     - ``workload``, figure ``dots_per_lane_cycle`` (1.0 in signoff-top-10), which the top's
+       sign-off item ``goals`` holds to at least 1.0 (passed in signoff-top-10)
    * - R3
      - A load during a burst paired new weights with old scales. A column of 1.0 (column scale
        119) whose rows 0 to 15 were rewritten with 448 at row scale 127 requantized to the
@@ -75,9 +77,9 @@ that it had reported, among them ``bench``, in which all 12 top bench runs passe
        outstanding, and resets right after row 0 and at row 10 of bursts), the tile bench's
        ``reset``. The four-state check in ``make regress`` (passed on route-10) applies ``rst_n``
        only at power-up, so the failing case is not run in four states. Losing the reset term of
-       the spine's stage-3 operand gate or of a tile's operand gate fails no case (control
-       mutants 99 and 110, run signoff-top-4), because those registers differ only while
-       ``res_valid`` is 0.
+       the spine's stage-3 operand gate fails no case (control mutant 99 in signoff-top-10), nor
+       did losing that of a tile's operand gate (control mutant 110 in signoff-top-4), because
+       those registers differ only while ``res_valid`` is 0.
    * - R6
      - At LANES = 3 a column group can span two 16-byte chunks (``op_sel`` 5 holds columns 15 to
        17), so the gather needs 16 reads, not 8. A top that schedules on 8 corrupts the sums or
@@ -104,8 +106,8 @@ that it had reported, among them ``bench``, in which all 12 top bench runs passe
        capture registers in front of the second-level and final adders, so the count is 24.
      - ``workload``, figures ``latency_forward_cycles`` and ``latency_transposed_cycles`` (the run
        fails unless both are 24, also at LANES = 1 and 3 in ``make regress``, and both were 24 in
-       signoff-top-5a), and the top's ``goals`` (pending). Every other top case checks each
-       result's latency.
+       signoff-top-10), and the top's ``goals``, which passed in signoff-top-10. Every other top
+       case checks each result's latency.
    * - R9
      - A 145 x 130 um tile could not reach 62% utilization. The macros (6,320 um\ :sup:`2`), about
        5,800 um\ :sup:`2` of cells with scan and 8 to 24% growth came to 68 to 70%, with the lanes'
@@ -116,8 +118,8 @@ that it had reported, among them ``bench``, in which all 12 top bench runs passe
        720 x 370 um. The routed outlines are 151.2 x 146.88 um and 721.5 x 394.2 um.
      - ``make check-floorplan-tile`` in CI (tile utilization 48 to 64% after placement), and the
        sign-off items ``size`` and ``goals`` (die area at most 22,400 um\ :sup:`2` for the tile
-       and 287,000 um\ :sup:`2` for the top). Both passed in signoff-tile-5 (22,208 um\ :sup:`2`),
-       and the top's ``size`` passed in signoff-top-5a, whose ``goals`` is pending.
+       and 287,000 um\ :sup:`2` for the top). Both passed in signoff-tile-10
+       (22,208 um\ :sup:`2`) and in signoff-top-10 (284,434 um\ :sup:`2`).
    * - R10
      - The clock trunk was balanced at the tiles' clock pins, so tile registers lagged the spine
        registers by the tile's insertion delay. About 4,400 spine-to-tile inputs missed hold at FF
@@ -129,8 +131,8 @@ that it had reported, among them ``bench``, in which all 12 top bench runs passe
        front of its clock pin.
      - ``make flat-timing`` on route-10 (through the tile boundary, setup +5.2 ps at SS and hold
        +26.7 ps at FF), ``make clock-report`` on route-10 (tile registers 14.0 ps early to 0.4 ps
-       late against the top's mean at SS), and the top's ``slack`` in signoff-top-5a, which timed
-       the tiles from their views and met setup by 14.5 ps at SS and hold by 1.8 ps at FF
+       late against the top's mean at SS), and the top's ``slack`` in signoff-top-10, which timed
+       the tiles from their views and met setup by 18.8 ps at SS and hold by 11.2 ps at FF
    * - C1
      - A swap with no load outstanding was treated like an early swap. Right after ``rst_n``, with
        ``op_loaded`` low and no load outstanding, the swap waited for a load that could never be
@@ -167,10 +169,9 @@ that it had reported, among them ``bench``, in which all 12 top bench runs passe
        clocks, given from the routed trees in *Malegaon-TWA ports and registers*, section Port
        timing, for the tiles and in *Malegaon-TWA integration notes*, section Clocks, for the top.
      - Sign-off items ``clocks`` (port registers against their mean arrival) and ``slack`` (the
-       port budgets). Both passed in signoff-tile-5, with every tile port register within
-       10.8 ps of the mean at SS. In signoff-top-5a the top's ``slack`` met (R10), and its
-       ``clocks`` is pending. In signoff-top-4 the top's ``clocks`` failed, with port registers
-       up to 42.2 ps from their mean at SS against 37 ps. ``make flat-timing`` on route-10 meets
+       port budgets). Both passed in signoff-tile-10, with every tile port register within
+       10.8 ps of the mean at SS, and in signoff-top-10, with every top port register within
+       21.2 ps of it against 37 ps. ``make flat-timing`` on route-10 meets
        setup by 5.2 ps at SS and hold by 4.3 ps at FF across both levels, through the tile boundary
        as well (R10).
    * - C4
