@@ -404,7 +404,7 @@ The constraints hold ``scan_en`` constant in both modes, so they never time a ch
 reaches every SE pin and every clock gate's test enable unregistered, through a buffer tree of its
 own. Timed against the ``clk`` trees of both levels in route-10, a change of ``scan_en`` at the
 pin must come at least 0.32 ns after a rising edge of ``clk`` at the pin and at least 2.58 ns
-before the next one (SS, the wider of the two corners; FF needs 0.22 and 1.28 ns). The tiles' SE
+before the next one at SS, the wider of the two corners. FF needs 0.22 and 1.28 ns. The tiles' SE
 pins set the second figure, and the top's own pins need 1.90 ns. Change it near the middle of
 the 10 ns shift cycle, for example from the falling edge of your test clock.
 
@@ -460,8 +460,9 @@ SHA-256, and it fails if a view is missing or empty. Each SDC is read back in a 
 the netlist, the SPEF and the Liberty views, and the target also fails if the SDC sources a file,
 calls a procedure or gives other port times than the constraints it was written from. The worst
 slacks of these sessions are collected in ``build/handoff/slack.tsv``. On route-10 they read
-+9.1 ps of setup at SS and +10.2 ps of hold at FF for the top, and +24.1 and +16.1 ps for the
-tile, against +31.3 and +16.2 ps in signoff-tile-10. Nothing that the target builds is committed.
++9.1 ps of setup at SS and +10.2 ps of hold at FF for the top, against +18.8 and +11.2 ps in
+signoff-top-10, and +24.1 and +16.1 ps for the tile, against +31.3 and +16.2 ps in
+signoff-tile-10. Nothing that the target builds is committed.
 
 .. list-table:: Views of ``twa_top`` (the tile's are named alike)
    :header-rows: 1
