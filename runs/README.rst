@@ -544,3 +544,14 @@ signoff-top-10) and holds the figures that later sign-off runs of each level are
      - 0
      - SIGNOFF PASS, recorded; IR 0.87% and 0.84%, 449.0 mW; clock-pin slew 30.9 ps at TT
      - `signoff-top-10.txt <signoff-top-10.txt>`_
+   * - route-11b
+     - a343b91 (clean clone, layout and sign-off's slack items)
+     - top
+     - GDS
+     - +24.4
+     - 0
+     - -5.6 (FF, sign-off)
+     - 0
+     - 0
+     - margins +76.0, +40.7, +46.5, +38.0 (all met); sign-off's hold at FF and slew fail; taken back
+     - `route-11.rst <route-11.rst>`_
