@@ -38,8 +38,9 @@ Mutant    Draw     Change                                      Outcome
 ========  =======  ==========================================  ==========================
 2         all      test-enable pin of ``u_gate_late`` in       open, argued below
                    ``u_tile_5.u_wbuf`` inverted
-9         all      skid term of ``skid_next_valid`` stuck at   open, argued below
-                   1 (``rtl/twa_west.sv`` line 682)
+9         all      skid term of ``skid_next_valid`` stuck at   open, argued below, no
+                   1 (``rtl/twa_west.sv`` line 682)            answer from the
+                                                               equivalence checker
 90        control  bit 28 of the stream counter stuck at 0     open, needs 2\ :sup:`28`
                    at the upper adder's input                  transfers
 96        control  byte enable 28 of lane 1's buffer 0 in      open, argued below
@@ -50,7 +51,9 @@ Mutant    Draw     Change                                      Outcome
 112       control  operand gate of tile 3 always enabled       open, argued below
                    (``core_reset`` term stuck at 1)
 113       control  lane 0 of tile 0 loses the reset of         argued below, proved by
-                   ``stage_valid``                             the tool in the second run
+                   ``stage_valid``                             the tool in the second run,
+                                                               no answer from the
+                                                               equivalence checker
 ========  =======  ==========================================  ==========================
 
 No bench case was added. For every survivor but 90, the argument below shows that no input
@@ -65,13 +68,77 @@ The mutant therefore behaves exactly as the RTL if ``write_next`` with the mutat
 ``write_next`` in every reachable state of the RTL. A property check of that on a copy of the
 west band, made with an open model checker from a start of zeros with ``scan_en`` low and both
 reset stages free, held, and refuted a copy with the term stuck at 0. It is not kept in the
-project, because the team's equivalence tool was not tried on it first; a proof with that tool
-is the next step, and until then the mutant counts as open.
+project. The team's equivalence checker gave no answer on the same question (see `Proofs with
+the equivalence checker`_), so the mutant stays open.
 
 The check took 595 s, and the refutation 4 s (a counterexample at step 7). The mutated term can only matter in a cycle with ``wr_ready`` at 0
 and the skid entry empty or issuing. The port closes for a held order break on ``drain_next`` of
 the break's tile, so it reopens in the very cycle in which the break issues. While it is closed
 for a load, no write issues, and every drain counter has reached 0 before the load may start.
+
+Proofs with the equivalence checker
+-----------------------------------
+
+``make mutant-9`` and ``make mutant-113`` try to prove a mutant equal to the RTL at the ports of
+one unit, from reset. Each writes the mutated copy of the sources, synthesizes it and runs two
+jobs of the equivalence checker. The first proves the mutant's netlist equal to the mutant's RTL
+(the link). The second proves that netlist equal to the unmutated RTL (the proof). Both claim
+equal outputs after the reset from any two power-ups that are alike in the paired registers, for
+every input sequence, so together they say that the mutant and the RTL agree after the reset
+from one power-up. Only exit 0 counts as a proof. Exit 2 means no answer and proves nothing.
+``make mutant-9-bad`` runs the same flow on the same term stuck at 0, which the open model
+checker refuted, and must end in exit 1. ``make mutant-proofs`` runs ``mutant-9`` and then
+``mutant-9-bad``, and prints PASS only if the first ends in exit 0 and the second in exit 1.
+
+=============  ==================================  ===============================  ===========================
+Mutant         Method                              Command                          Result
+=============  ==================================  ===============================  ===========================
+9              the west band's ports, ``rst_n``    the proof job of                 link exit 0, equivalent,
+               low for 96 cycles, ``scan_en`` at   ``make mutant-9``, 2 threads     1 s. Proof exit 2, no
+               0, 2400 s budget                                                     answer, 1,456 s
+9              as above                            ``make mutant-9``                link exit 0, 1 s. Proof
+                                                   ``MUTANT_THREADS=3``             exit 2, no answer, 1,489 s
+9 stuck at 0   as above                            ``make mutant-9-bad``            link exit 0, 1 s. Proof
+(bad case)                                                                          exit 1, not equivalent,
+                                                                                    39 s, ``wr_ready`` differs
+                                                                                    at frame 560
+113            the top's ports, tile 0 a renamed   ``make mutant-113``              link exit 0, equivalent,
+               copy on both sides, tiles 1 to 7    ``MUTANT_THREADS=3``             13 s. Proof exit 2, no
+               black boxes, 64 rounds of ``clk``                                    answer, 1,624 s
+               and ``pclk`` with ``rst_n`` and
+               ``presetn`` low, ``scan_en`` at 0,
+               2400 s budget
+=============  ==================================  ===============================  ===========================
+
+All runs were made on commit d8242b2. The first run of mutant 9 came from an earlier version of
+the script, which ran the same proof job, and its link job was run apart. In every run without an answer the checker's search for a relation
+between the two designs' registers used up its share of the budget and stopped, with no run found
+in which the designs part. A proof of mutant 9 needs a relation that holds only in reachable
+states (every drain counter at 0 whenever the port is closed with the skid entry empty or issuing
+and nothing else holds it closed), and the checker did not find one.
+
+Mutant 9 is tried at the west band's ports with every input but ``scan_en`` free. A proof there
+would need nothing that only the top guarantees, because the argument below rests on the band's
+own registers (the drain counters stand for the tile write engines). It would also hold at the
+top's ports, where the band's ports are driven by the top's pins or read by the spine.
+
+Mutant 113 cannot be proved at the tile's ports. There the reset pin is free after the first
+reset, and a reset of fewer than 9 cycles would leave ``stage_valid`` set, which the tile's
+``res_valid`` and result register would show. At the top every core reset is stretched to at
+least 88 cycles, so the top is the smallest unit whose ports make the claim true. Only tile 0
+holds the mutant, so it becomes a renamed copy, ``twa_tile_zero``, in both designs, and the other
+seven tiles are black boxes.
+The boxes are the same module on both sides and their input pins are compared, while their
+outputs are free inputs common to both designs, so a proof with them would hold for any tile
+behind them. The checker counts the reset in rounds of both clocks, at most 64 of them.
+
+These limits hold for any pass of these targets. ``scan_en`` is held at 0, so scan mode is not
+covered. The first reset lasts 96 cycles at the west band and 64 rounds at the top, although the
+integration guide asks only for three cycles, while every later reset may be of any length.
+Outputs are not compared during that first reset. Both designs start alike in their paired
+registers, as the mutant check's own prover starts them (from zeros), and not from two unrelated
+power-ups. The checker pairs the registers itself, and the link and the proof join through the
+mutant's netlist only where both jobs give each register the same partner.
 
 Open survivors
 --------------
@@ -127,5 +194,6 @@ Mutant 113
 Not checked
 -----------
 
-The benches were not run at LANES = 1 and 3 for these mutants. The proof of mutant 9 starts
-from zeros, as the mutant check's own prover does, and not from every power-up state.
+The benches were not run at LANES = 1 and 3 for these mutants. The open model checker's proof
+of mutant 9 starts from zeros, as the mutant check's own prover does, and not from every
+power-up state. No equivalence job has closed on mutant 9 or 113, so both stay argued.
