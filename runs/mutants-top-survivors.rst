@@ -96,9 +96,12 @@ Mutant         Method                              Command                      
 9              the west band's ports, ``rst_n``    the proof job of                 link exit 0, equivalent,
                low for 96 cycles, ``scan_en`` at   ``make mutant-9``, 2 threads     1 s. Proof exit 2, no
                0, 2400 s budget                                                     answer, 1,456 s
-9              as above                            ``make mutant-9``                link exit 0, 1 s. Proof
+9              as in the first row                 ``make mutant-9``                link exit 0, 1 s. Proof
                                                    ``MUTANT_THREADS=3``             exit 2, no answer, 1,489 s
-9 stuck at 0   as above                            ``make mutant-9-bad``            link exit 0, 1 s. Proof
+9              roles turned round, the mutant's    the proof job of                 exit 2, no answer,
+               RTL against the RTL's netlist,      ``make mutant-9`` with the       1,279 s
+               2000 s budget                       designs exchanged, 3 threads
+9 stuck at 0   as in the first row                 ``make mutant-9-bad``            link exit 0, 1 s. Proof
 (bad case)                                                                          exit 1, not equivalent,
                                                                                     39 s, ``wr_ready`` differs
                                                                                     at frame 560
@@ -111,9 +114,9 @@ Mutant         Method                              Command                      
 =============  ==================================  ===============================  ===========================
 
 All runs were made on commit d8242b2. The first run of mutant 9 came from an earlier version of
-the script, which ran the same proof job, and its link job was run apart. In every run without an answer the checker's search for a relation
-between the two designs' registers used up its share of the budget and stopped, with no run found
-in which the designs part. A proof of mutant 9 needs a relation that holds only in reachable
+the script, which ran the same proof job, and its link job was run apart. In every run without
+an answer the checker's search for a relation between the two designs' registers used up its
+share of the budget and stopped, with no run found in which the designs part. A proof of mutant 9 needs a relation that holds only in reachable
 states (every drain counter at 0 whenever the port is closed with the skid entry empty or issuing
 and nothing else holds it closed), and the checker did not find one.
 
