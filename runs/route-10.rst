@@ -1,5 +1,5 @@
 The release run at one commit
-============================
+=============================
 
 Run route-10 is ``make signoff THREADS=6`` in a clean clone at commit d8242b2 with an empty build
 folder, started again because the machine stopped during route-9's top sign-off run (see the
@@ -79,7 +79,7 @@ Scan shift        8 of 8 tile chains and 76 of 76 top chains: pass
 SLVT share        tile 8.42%, top 21.55% (17,680 of 82,026 cells): pass
 Equivalence       both routed netlists equal to the RTL, ``scan_en`` held low, registers
                   matched freely, the top's tiles compared at their pins: pass
-Routed-stage gate no router violations, no unrouted net, no negative slack: pass
+Routed gate       no router violations, no unrouted net, no negative slack: pass
 Clock report      top 15,715 registers, mean 489.4 ps and spread 67.6 ps at SS routed
                   (47.1 ps at FF; 52.9 and 34.1 ps after the tree); tile 35.4 ps: pass
 Regression        21 runs at LANES = 1 and 3 with the four-state check: pass

@@ -1,5 +1,5 @@
 Scan pins with a smaller functional budget (trials)
-==================================================
+===================================================
 
 The top's stage margins after placement and tree fail in route-10 (+2.6 and -54.3 ps against 60
 and 35 ps), and every failing path is a scan wire of about 300 um between a north tile and the
