@@ -544,6 +544,18 @@ signoff-top-10) and holds the figures that later sign-off runs of each level are
      - 0
      - SIGNOFF PASS, recorded; IR 0.87% and 0.84%, 449.0 mW; clock-pin slew 30.9 ps at TT
      - `signoff-top-10.txt <signoff-top-10.txt>`_
+   * - release-1.0
+     - d8242b2 (after make signoff)
+     - both
+     - release runs of sign-off
+     - +18.8
+     - 0
+     - +11.2 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS at both levels with the release bars (tile 29 items, top 30), figures equal to
+       the record
+     - `signoff-top-10-release.txt <signoff-top-10-release.txt>`_
    * - route-11b
      - a343b91 (clean clone, layout and sign-off's slack items)
      - top

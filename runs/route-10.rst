@@ -111,12 +111,14 @@ signoff-top-10 (record)       SIGNOFF PASS     29 items; setup +18.8 ps SS, hold
                                                0.87% (VDD) and 0.84% (VSS) against 1.4%, 449.0 mW,
                                                clock-pin slew 30.9 ps at TT, port registers within
                                                21.2 ps of the mean at SS, 65 minutes
+top release run               SIGNOFF PASS     30 items with the release bars and the record (18 of 18
+                                               figures equal), 68 minutes
 ============================  ===============  =======================================================
 
 The top's mutant item passed with 28 of 30 mutants and 16 of 20 control mutants caught. The
 survivors are the six of the run on commit 51449ec (mutants 2 and 9, control mutants 90, 96, 99
-and 112). Excerpts: ``runs/signoff-tile-10.txt`` (the tile's release run) and
-``runs/signoff-top-10.txt``. The figures of both recorded runs are in ``runs/signoff.csv``.
+and 112). Excerpts: ``runs/signoff-tile-10.txt`` (the tile's release run), ``runs/signoff-top-10.txt``
+and ``runs/signoff-top-10-release.txt``. The figures of both recorded runs are in ``runs/signoff.csv``.
 
 ``make signoff`` itself exits with an error, because the stage margins and the RC correlation
 fail at the top. Every other part passed, and the whole command took 76 minutes.
