@@ -123,7 +123,7 @@ the pin instead, route-10 reads 480 and 296 ps for ``clk`` and 43 and 27 ps for 
 driving buffer accounts for about 10 ps of the ``clk`` delay at SS and 4 ps at FF. Sign-off's own
 extraction of the same layout reads 498 and 309 ps for ``clk`` and 55 and 32 ps for ``pclk``
 (signoff-top-10), so it prices the ``clk`` tree 8 to 9 ps slower. A new clock tree changes these
-delays, and the sign-off run of the release gives the values that bind.
+delays. The table gives release 1.0's values, which its hand-off views carry.
 
 The mean is taken over every register of the clock in the top, and sign-off holds each port
 register within 37 ps of it at SS. In signoff-top-10 the farthest of the 2,944 ``clk`` port
@@ -501,16 +501,18 @@ Open items and estimates
 ========================
 
 Both levels pass sign-off on route-10 (SIGNOFF PASS in signoff-tile-10 and signoff-top-10), and
-both runs wrote their figures for the record. The release run, which applies the release bars and
-compares its figures with that record, has not been made. The items below are open, and the
-figures they name are estimates until they are closed.
+both runs wrote their figures for the record. The release runs that followed, which apply the
+release bars and compare their figures with that record, passed at both levels, so release 1.0 is
+commit d8242b2. The items below are open, and the figures they name are estimates until they are
+closed.
 
 * The SRAMs are the kit's ``fakeram`` macros. Their only timing view is typical, so every path
   through them carries a 10% derate at every corner and every timing figure that rests on them is
   an estimate. They are empty cells in the GDS, and their power is only what their views and the
   sign-off limits state (2.2 mW a 256x128 macro and 0.7 mW a 256x32 macro).
-* ``make handoff`` last ran on route-10, where it wrote all 26 views and read every port's times
-  back unchanged. Build the views again from the release run.
+* ``make handoff`` ran on route-10's databases, the ones that the release runs judged, where it
+  wrote all 26 views and read every port's times back unchanged. The views are not committed, so
+  build them at commit d8242b2 as Hand-off views describes.
 * The project's own aims are still missed on the items below, each listed in ``signoff/pending``
   with its cause. Sign-off passes with them, and flat timing across both levels meets setup and
   hold (+5.2 ps at SS and +4.3 ps at FF on route-10).
