@@ -567,3 +567,15 @@ signoff-top-10) and holds the figures that later sign-off runs of each level are
      - 0
      - margins +76.0, +40.7, +46.5, +38.0 (all met); sign-off's hold at FF and slew fail; taken back
      - `route-11.rst <route-11.rst>`_
+   * - route-12
+     - 36aa8a3 (make signoff, clean clone)
+     - top
+     - whole sign-off run, stopped after its clock item
+     - +7.4 (flow)
+     - 0
+     - +10.2 (FF)
+     - 0
+     - n/m
+     - margins +76.0, +40.1, +31.3, +24.3 (all met); sign-off's port skew 57.8 ps against 37.05 on
+       264 operand registers; changes taken back
+     - `route-12.rst <route-12.rst>`_
