@@ -579,3 +579,25 @@ signoff-top-10) and holds the figures that later sign-off runs of each level are
      - margins +76.0, +40.1, +31.3, +24.3 (all met); sign-off's port skew 57.8 ps against 37.05 on
        264 operand registers; changes taken back
      - `route-12.rst <route-12.rst>`_
+   * - ci-9
+     - 0d1d038
+     - both
+     - make ci, clean clone, empty HOME
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - all 26 parts passed in 1,238 s
+     - `route-10.rst <route-10.rst>`_
+   * - ci-10
+     - 36aa8a3
+     - both
+     - make ci, clean clone, empty HOME
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - all 26 parts passed in 1,423 s (code later taken back)
+     - `route-12.rst <route-12.rst>`_
