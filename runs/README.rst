@@ -601,3 +601,14 @@ signoff-top-10) and holds the figures that later sign-off runs of each level are
      - n/m
      - all 26 parts passed in 1,423 s (code later taken back)
      - `route-12.rst <route-12.rst>`_
+   * - ci-11
+     - 6de52b2
+     - both
+     - make ci, clean clone, empty HOME
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - all 26 parts passed in 1,248 s
+     - `route-12.rst <route-12.rst>`_
