@@ -19,12 +19,12 @@ sdc = ["constraints/twa_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/twa_top.shift.sdc"]
 
-# Scan pins in functional mode carry the operand bus budget (the APB chain the APB budget).
+# Scan pins carry no data in functional mode: 100 ps outside the block keeps them timed.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.300]
-output_ns = [0.0, 0.300]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 
 [[timing.port]]
 name = "*"

@@ -92,7 +92,9 @@ set tree_max_sink_slew 50
 set tree_cluster_size 24
 set tree_cluster_diameter 12
 set leaves_at_sinks 1
-set hold_margin 10
+# Sign-off read the west band's input hold 6.6 ps worse than the flow, and the
+# routed repair could not route the buffers that a 10 ps margin left to it.
+set hold_margin 20
 
 # Routing
 # The spine is crowded where it meets the tiles' pins: global routes that
