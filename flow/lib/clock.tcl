@@ -193,6 +193,42 @@ proc place_leaves_at_sinks {} {
   puts "clock: [llength $leaves] leaf buffers and $roots gated roots moved to their loads"
 }
 
+# Put each clock gate beside the first buffer it drives
+# place_leaves_at_sinks moves that buffer among the buffers below it, which
+# can leave the gate, with its weak output, 17 um away: routed round the west
+# band's crowded rows, that wire read 8.3 fF against 2.5 estimated, and the
+# 264 registers below the gate came 40 ps later than after the tree.
+proc place_gates_beside_roots {} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set iterm
+    }]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set root [[lindex $loads 0] getInst]
+    if {![string match clkbuf_0_* [$root getName]]} {
+      continue
+    }
+    join_group_of_loads $inst $net
+    set box [$root getBBox]
+    set x [expr {[$box xMin] - [[$inst getMaster] getWidth]}]
+    $inst setLocation $x [$box yMin]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  puts "clock: $moved clock gates placed beside their first buffer"
+}
+
 proc move_to_loads {inst} {
   set output ""
   foreach iterm [$inst getITerms] {

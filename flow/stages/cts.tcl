@@ -31,6 +31,9 @@ attach_to_register_tree $detached $macro_clock_buffer
 if {[info exists leaves_at_sinks] && $leaves_at_sinks} {
   place_leaves_at_sinks
 }
+if {[info exists gates_beside_roots] && $gates_beside_roots} {
+  place_gates_beside_roots
+}
 detailed_placement
 
 # Read the constraints again against the tree

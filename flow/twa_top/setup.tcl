@@ -92,6 +92,9 @@ set tree_max_sink_slew 50
 set tree_cluster_size 24
 set tree_cluster_diameter 12
 set leaves_at_sinks 1
+# Each gate then stands beside its first buffer, so that its weak output
+# drives no long wire (route-12: 57.8 ps of port skew behind one gate).
+set gates_beside_roots 1
 # Sign-off read the west band's input hold 6.6 ps worse than the flow, and the
 # routed repair could not route the buffers that a 10 ps margin left to it.
 set hold_margin 20
