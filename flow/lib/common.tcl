@@ -118,6 +118,61 @@ proc buffer_logic_inputs {buffer_cell} {
   puts "place: $count inputs buffered"
 }
 
+# Buffer the outputs of flip-flops whose wire spans more than limit microns
+# The buffer stands at the flip-flop's output pin and drives every load of the
+# net, so the flip-flop sees one short wire. Timing repair would take such a
+# buffer out again where it costs a little delay, so each is kept. Setup
+# repair rebuilds logic and places the new gates where their other pins are,
+# which can give a flip-flop a long wire again, so each stage that repairs
+# timing before routing calls this after its repair.
+proc buffer_long_register_outputs {stage buffer_cell limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach pin [$net getITerms] {
+        lassign [$pin getAvgXY] found x y
+        if {$found} {
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      foreach term [$net getBTerms] {
+        lassign [$term getFirstPinLocation] found x y
+        if {$found} {
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+      if {$span > $limit} {
+        lassign [$iterm getAvgXY] found x y
+        lappend nets [list [$net getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      }
+    }
+  }
+  set count 0
+  foreach entry $nets {
+    lassign $entry name x y
+    set buffer [insert_buffer -buffer_cell $buffer_cell -net [get_nets $name] -location [list $x $y] \
+      -buffer_name ${stage}_register_wire_$count -net_name ${stage}_register_wire_$count]
+    set_dont_touch $buffer
+    incr count
+  }
+  puts "$stage: $count flip-flop outputs over $limit um buffered"
+}
+
 # Repair slew and load limits, the scan enable's net too
 # The constraints hold scan_en at 0, so that repair sees no slew on its net.
 # The case analysis is lifted for the limits alone. The margins leave room for

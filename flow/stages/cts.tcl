@@ -65,6 +65,9 @@ estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 repair_timing -setup -setup_margin [dict get $setup_margins cts] -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+if {[info exists register_wire_limit]} {
+  buffer_long_register_outputs cts $port_buffer $register_wire_limit
+}
 detailed_placement
 estimate_parasitics -placement
 check_placement -verbose

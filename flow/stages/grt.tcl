@@ -26,6 +26,9 @@ global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 repair_timing -setup -setup_margin [dict get $setup_margins grt] -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+if {[info exists register_wire_limit]} {
+  buffer_long_register_outputs grt $port_buffer $register_wire_limit
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_path congestion_repair.rpt]
 estimate_parasitics -global_routing

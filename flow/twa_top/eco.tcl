@@ -16,8 +16,12 @@ foreach port $reset_ports {
   puts "place: [get_name $buffer] kept on $port"
 }
 
+# Buffer registers that drive long wires
+buffer_long_register_outputs place $port_buffer $register_wire_limit
+
 # Repair limits and timing
 repair_limits $max_utilization
 detailed_placement
 repair_timing -setup -setup_margin [dict get $setup_margins place] -max_utilization $max_utilization
+buffer_long_register_outputs place_repair $port_buffer $register_wire_limit
 detailed_placement

@@ -52,6 +52,14 @@ set derate_late 1.05
 
 # Repair after placement
 set port_buffer BUFx4_ASAP7_75t_R
+# Registers whose output wire spans more than this get a buffer beside them
+# Scan flip-flops are never resized, and an SDFHx2 output reaches the 320 ps
+# slew limit at about 37 fF, some 185 um of routed wire. West band inputs
+# reach the spine by routes up to 2.3 times their span, so 17 of their loads
+# 100 um away ended at up to 0.44 ns of slew in route-13, where no repair
+# before routing saw a limit and the routed repair could not route its
+# buffers. 70 um of span keeps such a wire under 160 um when routed.
+set register_wire_limit 70
 set reset_ports {rst_n presetn}
 set setup_margins {place 60 cts 35 grt 15}
 # The die has over four times the cells' area free, so repair may spend area
