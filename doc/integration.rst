@@ -174,9 +174,9 @@ of hold uncertainty.
      - 5,975 ps at 10 ns
    * - ``scan_in[74:0]``, ``scan_out[74:0]``, functional mode
      - ``clk``
-     - 300 / 0
-     - 300 / 0
-     - quiet in this mode
+     - 100 / 0
+     - 100 / 0
+     - quiet in this mode: the chip holds ``scan_in`` still and ignores ``scan_out``
    * - ``scan_in[75]``, ``scan_out[75]``, functional mode
      - ``pclk``
      - 4,000 / 0
