@@ -8,10 +8,10 @@ clock ``pclk`` at 10 ns, and has two resets. Your chip places 256 copies of it. 
 what each copy needs from the chip around it. The ports and registers are specified in
 *Malegaon-TWA ports and registers* and the design in *Malegaon-TWA specification*.
 
-Each figure names the run that made it. The layout figures come from run route-10, which built
-both levels from a clean clone at commit d8242b2. Its tile is the tile of run route-5, rebuilt
-identical, because none of the tile's inputs changed. A figure from sign-off names its sign-off
-run.
+Each figure names the run that made it. The layout figures come from run route-14, which built
+both levels from a clean clone at commit 0949c4a. Its tile is the tile of run route-10, rebuilt
+identical, because the changes since then apply to the top alone. A figure from sign-off names its
+sign-off run.
 
 
 Outline and pins
@@ -22,7 +22,7 @@ rows (0.27 um). The tiles stand in two rows of four about a west-east spine, and
 has no pins. The abstract obstructs M1 to M9 over the whole outline, so none of your wires may
 cross the block, and your supply reaches it from above M9.
 
-.. list-table:: Outline (route-10, final DEF)
+.. list-table:: Outline (route-14, final DEF)
    :header-rows: 1
    :widths: 50 50
 
@@ -42,7 +42,7 @@ M6, and pins on the south edge the vertical layers M5 and M7. The floorplan fixe
 span of each group of pins. Within a span the flow places the pins anew in every layout, so take
 their exact places from the release's LEF.
 
-.. list-table:: Pin placement (route-10, final DEF)
+.. list-table:: Pin placement (route-14, final DEF)
    :header-rows: 1
    :widths: 10 36 12 42
 
@@ -55,16 +55,16 @@ their exact places from the release's LEF.
        ``op_loaded``, ``wr_valid``, ``wr_tile``, ``wr_row``, ``wr_blk``, ``wr_ready`` (30 pins)
      - M4, M6
      - y = 195.0 to 199.0 um, beside the control logic at the middle of the spine (195.1 to
-       197.6 um used)
+       196.6 um used)
    * - West
      - ``op_data`` and ``wr_data`` (2,376 pins)
      - M4, M6
-     - y = 112.0 to 282.0 um (123.0 to 271.0 um used), the low halves of both buses above the
+     - y = 112.0 to 282.0 um (122.9 to 270.9 um used), the low halves of both buses above the
        control pins and the high halves below
    * - East
      - ``res_valid``, ``res_kind``, ``res_data`` (514 pins)
      - M4
-     - y = 152.0 to 242.0 um beside the spine, in bit order (167.2 to 216.5 um used)
+     - y = 152.0 to 242.0 um beside the spine, in bit order (170.9 to 220.1 um used)
    * - South
      - ``clk``
      - M5
@@ -72,11 +72,11 @@ their exact places from the release's LEF.
    * - South
      - ``pclk``, ``rst_n``, ``presetn``, ``apb_*`` (84 pins)
      - M5, M7
-     - x = 2.2 to 42.2 um, under the west band (30.7 to 42.2 um used)
+     - x = 2.2 to 42.2 um, under the west band (30.0 to 42.2 um used)
    * - South
      - ``scan_en``, ``scan_in``, ``scan_out`` (153 pins)
      - M5, M7
-     - anywhere on the edge, each top chain's pins near its ends (22.4 to 680.3 um used,
+     - anywhere on the edge, each top chain's pins near its ends (23.0 to 680.1 um used,
        ``scan_en`` at x = 675.9 um)
    * - Every edge
      - ``VDD``, ``VSS``
@@ -99,7 +99,7 @@ master. The delays differ between the corners, so a fixed delay that matches one
 other unbalanced, and your clock tree to the neighbours must track the block's tree from SS to FF.
 The top treats each of its tiles in the same way.
 
-.. list-table:: Mean clock arrival from the clock pin (binding, route-10)
+.. list-table:: Mean clock arrival from the clock pin (binding, route-14)
    :header-rows: 1
    :widths: 12 10 10 68
 
@@ -108,27 +108,28 @@ The top treats each of its tiles in the same way.
      - FF
      - Register nearest the mean, at SS and at FF
    * - ``clk``
-     - 489 ps
-     - 300 ps
-     - ``u_spine.south[3][3][3]``, ``u_west.in_data[1083]``
+     - 457 ps
+     - 285 ps
+     - ``u_east.g_column[2].delay[666]``, ``u_reduce.g_lane[1].left_19[2]``
    * - ``pclk``
      - 55 ps
      - 32 ps
-     - ``u_apb.apb_prdata[29]``, ``u_cdc.held_wdata[1]``
+     - ``u_apb.scratch[2]``, ``u_apb.apb_prdata[15]``
 
-The delays were measured on the routed database of run route-10 in a timing session with one
+The delays were measured on the routed database of run route-14 in a timing session with one
 corner loaded, the block's functional constraints (a ``BUFx4_ASAP7_75t_R`` driving the pin) and
 parasitics extracted with the kit's rules, as the block's view stage does. With an ideal edge at
-the pin instead, route-10 reads 480 and 296 ps for ``clk`` and 43 and 27 ps for ``pclk``, so the
+the pin instead, route-14 reads 447 and 281 ps for ``clk`` and 43 and 27 ps for ``pclk``, so the
 driving buffer accounts for about 10 ps of the ``clk`` delay at SS and 4 ps at FF. Sign-off's own
-extraction of the same layout reads 498 and 309 ps for ``clk`` and 55 and 32 ps for ``pclk``
-(signoff-top-10), so it prices the ``clk`` tree 8 to 9 ps slower. A new clock tree changes these
-delays. The table gives release 1.0's values, which its hand-off views carry.
+extraction of the same layout reads 465 and 294 ps for ``clk`` and 55 and 32 ps for ``pclk``
+(signoff-top-14), so it prices the ``clk`` tree 8 to 9 ps slower. A new clock tree changes these
+delays. The table gives release 1.1's values, which its hand-off views carry.
 
 The mean is taken over every register of the clock in the top, and sign-off holds each port
-register within 37 ps of it at SS. In signoff-top-10 the farthest of the 2,944 ``clk`` port
-registers stands 21.2 ps from the mean at SS. The tiles' own registers do not count, because the
-top clocks each tile's pin early by the tile's insertion delay.
+register within 37 ps of it at SS. With the arrivals of signoff-top-14, the farthest of the 2,944
+``clk`` port registers stands 29.7 ps from the mean at SS, and that run's clock item passed. The
+tiles' own registers do not count,
+because the top clocks each tile's pin early by the tile's insertion delay.
 
 
 Port timing
@@ -286,7 +287,7 @@ straps of its grid, which run north and south over the whole block. Connect your
 from above, through V9, because the drop figures below assume that each strap is fed along its
 length.
 
-.. list-table:: Supply pins (route-10, final DEF)
+.. list-table:: Supply pins (route-14, final DEF)
    :header-rows: 1
    :widths: 40 60
 
@@ -333,11 +334,11 @@ length.
 The static drop limit of 2% a rail is shared out inside the block: 0.6% in each tile from its M6
 pins and 1.4% in the top from its M9 pins (the sign-off limits of the two levels). The whole limit
 is therefore spent from the M9 pins down, and none of it is left to your grid. Any drop in your
-grid above the M9 pins adds to the block's and must come from the chip's own budget. Route-10
-leaves 0.75% (``VDD``) and 0.83% (``VSS``) of the 2% unused. The top's figure counts each tile's
+grid above the M9 pins adds to the block's and must come from the chip's own budget. Route-14
+leaves 0.75% (``VDD``) and 0.61% (``VSS``) of the 2% unused. The top's figure counts each tile's
 current at the power of the tile's own sign-off run.
 
-.. list-table:: Static IR drop, worst point a rail (route-10)
+.. list-table:: Static IR drop, worst point a rail (route-14)
    :header-rows: 1
    :widths: 28 16 18 18 20
 
@@ -350,21 +351,21 @@ current at the power of the tile's own sign-off run.
      - 0.6%
      - 0.38% (2.7 mV)
      - 0.33% (2.3 mV)
-     - signoff-tile-10
+     - signoff-tile-14
    * - Top, from its M9 pins
      - 1.4%
      - 0.87% (6.1 mV)
-     - 0.84% (5.9 mV)
-     - signoff-top-10
+     - 1.06% (7.4 mV)
+     - signoff-top-14
    * - Both, added
      - 2.0%
      - 1.25%
-     - 1.17%
+     - 1.39%
      -
 
-Sign-off reads 449 mW for the block on the workload run at TT (signoff-top-10). Of that, 86.6 mW
+Sign-off reads 451 mW for the block on the workload run at TT (signoff-top-14). Of that, 88.4 mW
 is the top's own cells, and each tile counts with the 45.3 mW of its own random run at TT
-(signoff-tile-10), 32.8 mW of it in the SRAMs. These are estimates, because the SRAMs' power is
+(signoff-tile-14), 32.8 mW of it in the SRAMs. These are estimates, because the SRAMs' power is
 only what their views and the sign-off limits state, and the activity comes from runs without
 cell delays.
 
@@ -378,7 +379,7 @@ top's own ``clk`` registers use bits 64 to 74 and its ``pclk`` registers bit 75.
 flip-flops have only an inverted output, so a chain inverts its data at every stage, and your test
 program must allow for it.
 
-.. list-table:: Scan chains (route-10, scan chain reports of both levels)
+.. list-table:: Scan chains (route-14, scan chain reports of both levels)
    :header-rows: 1
    :widths: 30 12 22 36
 
@@ -402,10 +403,10 @@ program must allow for it.
 Hold ``scan_en`` at 0 in functional mode. In shift, run every clock at 10 ns with ``scan_en`` at 1.
 The constraints hold ``scan_en`` constant in both modes, so they never time a change of it. It
 reaches every SE pin and every clock gate's test enable unregistered, through a buffer tree of its
-own. Timed against the ``clk`` trees of both levels in route-10, a change of ``scan_en`` at the
-pin must come at least 0.32 ns after a rising edge of ``clk`` at the pin and at least 2.58 ns
-before the next one at SS, the wider of the two corners. FF needs 0.22 and 1.28 ns. The tiles' SE
-pins set the second figure, and the top's own pins need 1.90 ns. Change it near the middle of
+own. Timed against the ``clk`` trees of both levels in route-14, a change of ``scan_en`` at the
+pin must come at least 0.27 ns after a rising edge of ``clk`` at the pin and at least 2.46 ns
+before the next one at SS, the wider of the two corners. FF needs 0.20 and 1.18 ns. The tiles' SE
+pins set the second figure, and the top's own pins need 1.68 ns. Change it near the middle of
 the 10 ns shift cycle, for example from the falling edge of your test clock.
 
 
@@ -459,10 +460,10 @@ Hand-off views
 SHA-256, and it fails if a view is missing or empty. Each SDC is read back in a fresh session on
 the netlist, the SPEF and the Liberty views, and the target also fails if the SDC sources a file,
 calls a procedure or gives other port times than the constraints it was written from. The worst
-slacks of these sessions are collected in ``build/handoff/slack.tsv``. On route-10 they read
-+9.1 ps of setup at SS and +10.2 ps of hold at FF for the top, against +18.8 and +11.2 ps in
-signoff-top-10, and +24.1 and +16.1 ps for the tile, against +31.3 and +16.2 ps in
-signoff-tile-10. Nothing that the target builds is committed.
+slacks of these sessions are collected in ``build/handoff/slack.tsv``. On route-14 they read
++4.6 ps of setup at SS and +14.4 ps of hold at FF for the top, against +13.1 and +12.2 ps in
+signoff-top-14, and +24.1 and +16.1 ps for the tile, against +31.3 and +16.2 ps in
+signoff-tile-14. Nothing that the target builds is committed.
 
 .. list-table:: Views of ``twa_top`` (the tile's are named alike)
    :header-rows: 1
@@ -500,22 +501,23 @@ instance. Otherwise the top's Liberty views stand for the block at each corner.
 Open items and estimates
 ========================
 
-Both levels pass sign-off on route-10 (SIGNOFF PASS in signoff-tile-10 and signoff-top-10), and
-both runs wrote their figures for the record. The release runs that followed, which apply the
-release bars and compare their figures with that record, passed at both levels, so release 1.0 is
-commit d8242b2. The items below are open, and the figures they name are estimates until they are
+Both levels pass sign-off on route-14 (SIGNOFF PASS in signoff-tile-14 and signoff-top-14), and
+both runs wrote their figures for the record. Commit 0949c4a is the candidate for release 1.1.
+The tile's release run passed on route-14. The top's release run has
+not finished, so release 1.1 is not declared yet. These notes describe the candidate at commit
+0949c4a, and the notes at commit d8242b2 give release 1.0's values. The items below are open, and the figures they name are estimates until they are
 closed.
 
 * The SRAMs are the kit's ``fakeram`` macros. Their only timing view is typical, so every path
   through them carries a 10% derate at every corner and every timing figure that rests on them is
   an estimate. They are empty cells in the GDS, and their power is only what their views and the
   sign-off limits state (2.2 mW a 256x128 macro and 0.7 mW a 256x32 macro).
-* ``make handoff`` ran on route-10's databases, the ones that the release runs judged, where it
-  wrote all 26 views and read every port's times back unchanged. The views are not committed, so
-  build them at commit d8242b2 as Hand-off views describes.
+* ``make handoff`` ran on route-14's databases, the ones that signoff-tile-14 and signoff-top-14
+  read, where it wrote all 26 views and read every port's times back unchanged. The views are
+  not committed, so build them at commit 0949c4a as Hand-off views describes.
 * The project's own aims are still missed on the items below, each listed in ``signoff/pending``
-  with its cause. Sign-off passes with them, and flat timing across both levels meets setup and
-  hold (+5.2 ps at SS and +4.3 ps at FF on route-10).
+  with its cause. Sign-off passes with them, and flat timing across both levels
+  meets setup and hold (+4.6 ps at SS and +8.6 ps at FF on route-14).
 
 .. list-table:: Items still open
    :header-rows: 1
@@ -524,21 +526,16 @@ closed.
    * - Item
      - Figure
      - Run
-   * - Stage margins
-     - the top 57.4 ps short of the 60 ps margin after placement and 89.3 ps short of the 35 ps
-       margin after the tree, both met after global route and extraction, the tile met at all
-       four stages
-     - route-10
    * - RC correlation
-     - 42.79% on the top's worst path against 10% (the lone scan wires between the top's scan
-       ports and the tiles' scan pins), 2.24% mean
-     - route-10
+     - 16.33% on the top's worst path against 10% (mostly register paths to the result outputs
+       and to the tiles' write pins, estimated 12 to 16% fast), 1.42% mean
+     - route-14
    * - Clock spread
-     - the top's registers 67.6 ps apart at SS on the routed database against the 60 ps aim,
-       47.1 ps at FF
-     - route-10
+     - the top's registers 64.9 ps apart at SS on the routed database against the 60 ps aim,
+       52.8 ps at FF
+     - route-14
    * - Surviving mutants
-     - 2 mutants and 4 control mutants in the top, 2 control mutants in the tile, each argued
-       unreachable from the ports or, for one control mutant, reachable only after 2\ :sup:`28`
-       transfers
-     - signoff-top-10, signoff-tile-10
+     - 2 control mutants in the tile and 7 mutants at the top (2 of 30 and 5 of 20 control
+       mutants), all but one argued unreachable from the ports; control mutant 113 has no better
+       test yet
+     - signoff-tile-14, signoff-top-14

@@ -612,3 +612,50 @@ signoff-top-10) and holds the figures that later sign-off runs of each level are
      - n/m
      - all 26 parts passed in 1,248 s
      - `route-12.rst <route-12.rst>`_
+   * - route-13
+     - 23c2176 (make signoff, clean clone)
+     - top
+     - whole sign-off run, cut short by a shutdown of the machine
+     - +34.9 (flow)
+     - 0
+     - n/m
+     - 0
+     - n/m
+     - margins +76.0, +42.9, +29.6, +34.9 (all met); routed register spread 50.5 ps at SS; sign-off's
+       slew limit missed on 17 pins (worst 0.437 ns against 0.32)
+     - `route-13.rst <route-13.rst>`_
+   * - route-13b to route-13h
+     - 23c2176 with one change each (work trees)
+     - top
+     - routed repair, sign-off's electrical and slack items
+     - +4.6 to +42.8 (flow)
+     - 0
+     - n/m
+     - 0
+     - n/m
+     - limit repair on global routes, more routed repair rounds, flip-flop outputs buffered at
+       placement; the last left 24 pins on gates rebuilt after the buffering
+     - `route-13.rst <route-13.rst>`_
+   * - route-14
+     - 0949c4a (make signoff, clean clone)
+     - both
+     - whole sign-off runs of both levels, recorded
+     - tile +31.3, top +13.1 (sign-off)
+     - 0
+     - tile +16.2, top +12.2 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS at both levels; margins met at both levels (top +84.8, +45.8, +39.8, +36.0);
+       top RC correlation 16.33% and routed register spread 64.9 ps missed
+     - `route-14.rst <route-14.rst>`_
+   * - ci-12
+     - 8b13655
+     - both
+     - make ci, clean clone, empty HOME
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - all 26 parts passed in 1,997 s, beside the top's sign-off run of route-14
+     - `route-14.rst <route-14.rst>`_

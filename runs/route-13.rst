@@ -78,9 +78,9 @@ Trial         Change                                                  Result
 route-13b     slew and load repaired on the global routes, 20%        8,224 buffers; setup after
               margin, before the timing repair                        global route -9.6 ps (15 ps
                                                                       margin missed)
-route-13c     the same at no margin                                   20,972 buffers (9,224 nets
-                                                                      counted as too narrow for
-                                                                      what routing may add);
+route-13c     the same at no margin                                   20,972 buffers, because the
+                                                                      repair then keeps room of
+                                                                      its own for the routes;
                                                                       stopped
 route-13e     the routed repair's own extra rounds for limits         46 rounds, 30 minutes,
                                                                       setup +35.1 to +6.6 ps; one

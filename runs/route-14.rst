@@ -1,0 +1,135 @@
+Slew limits mended at their cause (route-14)
+============================================
+
+Run route-14 is ``make signoff THREADS=6`` in a clean clone at commit 0949c4a with an empty build
+folder. Against route-13 it adds one change to the top (commit 0949c4a): every flip-flop output
+whose wire spans over 70 um gets a buffer beside the flip-flop, kept from later repair, at
+placement before and after the setup repair, after the tree's repair and on the global routes.
+The tile is unchanged and came out identical to route-10's.
+
+Cause and fix
+-------------
+
+Route-13's top sign-off missed its slew limit on 17 spine gate inputs (worst ``remap17041/A2``,
+0.437 ns against 0.32). Each was driven by a west band input flip-flop, about 100 um to the west,
+over a routed wire of about 200 um and 40 fF. Scan flip-flops are never resized, and an SDFHx2
+output reaches 320 ps of slew at about 37 fF. No repair before routing saw a limit on these nets,
+and the routed repair could not route its buffers for them in three rounds. The trials in
+``route-13.rst`` ruled out repairing limits on global routes (the global-route margin failed) and
+more routed repair rounds (30 minutes, setup from +35 to +7 ps, one pin left). Buffering at
+placement alone left 24 pins, all on gates that the setup repair had rebuilt at the spine after
+the buffering, so the buffering is repeated after each timing repair before routing.
+
+In this run the buffering took 1,915 outputs at placement, 459 after the placement's setup repair,
+109 after the tree and 11 on the global routes. The routed repair ended with no pin past its
+library's limit (route-13 ended with 17 of 44); it still reports its own aims for hold and for
+limits less their margins as not reached after its three rounds. The same layout, built first in
+a work tree (trial route-13i), passed sign-off's electrical and slack items (setup +13.1 ps, hold
++12.2 ps).
+
+Stage margins
+-------------
+
+=========  ==========  ==========  ============  ==========
+Level      Placement   Tree        Global route  Extraction
+=========  ==========  ==========  ============  ==========
+Margin     60          35          15            0
+twa_tile   +73.3       +37.2       +22.4         +24.1
+twa_top    +84.8       +45.8       +39.8         +36.0
+route-13   +76.0       +42.9       +29.6         +34.9
+=========  ==========  ==========  ============  ==========
+
+All four margins hold at both levels (``make margins``).
+
+Layout figures
+--------------
+
+=================================  ==============  ==============
+Top                                route-10        route-14
+=================================  ==============  ==============
+Cells (routed, no fill or taps)    82,026          92,658
+Hold buffers                       14,150          20,248
+Flip-flop output buffers           none            2,494
+SLVT share                         21.55%          15.17%
+Mean clock arrival, SS / FF        489.4 / 300.0   457.0 / 285.2
+Register spread routed, SS / FF    67.6 / 47.1     64.9 / 52.8
+Register spread after the tree     52.9 / 34.1     48.8 / 39.4
+Routed setup SS / hold FF (flow)   +15.7 / +10.1   +4.6 / +15.0
+=================================  ==============  ==============
+
+The routed repair gave up setup slack for slew: +36.2 ps before it, +4.6 ps after its three
+rounds in the flow's two-corner session. The hold buffers follow the 20 ps hold margin before
+routing (route-12 had 20,376). The routed register spread, 64.9 ps at SS, is over the 60 ps aim
+again (50.5 ps in route-13); the earliest register is ``u_spine.write_valid[2][2]`` (424.2 ps), the
+latest the skid register ``u_west.skid_data[168]`` (489.1 ps). Its cause was not traced in this run.
+
+Project checks
+--------------
+
+================  ========================================================================
+Check             Result on route-14
+================  ========================================================================
+Stage margins     tile and top pass (above)
+Flat timing       SS setup +4.6 ps (boundary +19.5 ps), FF hold +8.6 ps (boundary +30.9 ps):
+                  pass
+RC correlation    tile 0.75% and 5.08%: pass; top 1.42% and 16.33%: FAIL
+Scan shift        8 of 8 tile chains and 76 of 76 top chains: pass
+SLVT share        tile 8.42%, top 15.17%: pass
+Equivalence       both routed netlists equal to the RTL, ``scan_en`` held low: pass
+Routed gate       no router violations, no unrouted net, no negative slack: pass
+Clock report      top mean 457.0 ps, spread 64.9 ps at SS routed (52.8 ps at FF): over the aim
+================  ========================================================================
+
+The top's worst correlation errors are register paths to the result outputs and to the tiles'
+write pins, estimated 12 to 16% fast:
+
+.. code-block:: text
+
+    extracted  estimated    error  startpoint -> endpoint
+        165.3      138.3  -16.33%  u_east.res_data[181]$_DFF_P_/QN -> res_data[181]
+        197.2      166.9  -15.37%  u_spine.write_data[1][94]$_DFF_P_/QN -> u_tile_5/wr_data[94]
+        155.2      131.4  -15.34%  u_east.res_data[81]$_DFF_P_/QN -> res_data[81]
+
+Sign-off
+--------
+
+Both recorded runs passed, signoff-tile-14 (28 items, the same figures as signoff-tile-10) and
+signoff-top-14 (29 items, ``runs/signoff-top-14.txt``). The figures they wrote are in
+``runs/signoff.csv``. The tile's release run after them passed too (29 items,
+``runs/signoff-tile-14.txt``).
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1004 s
+   PASS  slack        36 of 36 items passed, 1014 s
+   PASS  clocks       16 of 16 items passed, 6949 s
+   PASS  drc          3 of 3 items passed, 8014 s
+   figures: ... setup_slack_ns=0.013104 hold_slack_ns=0.012237 ...
+   SIGNOFF PASS twa_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=================================  ==============  ==============
+Top, sign-off                      signoff-top-10  signoff-top-14
+=================================  ==============  ==============
+Setup at SS / hold at FF           +18.8 / +11.2   +13.1 / +12.2
+Port registers from the mean, SS   21.2 ps         29.7 ps
+Clock pin slew at TT               30.9 ps         25.0 ps
+IR drop, worst rail                0.87%           1.06% (VSS)
+Power at TT, workload              449.0 mW        450.8 mW
+Mutants caught, all and control    28/30, 16/20    28/30, 15/20
+=================================  ==============  ==============
+
+Control mutant 113 (``u_tile_0.core_reset`` stuck at 0 as the condition that clears
+``stage_valid``) was caught in signoff-top-10 and survives in signoff-top-14 with the RTL and the
+benches unchanged. It has no better test yet.
+
+``make signoff`` as a whole ends with a failure, because the top's RC correlation fails.
+The top's release run (``signoff run signoff/twa_top.toml --release``) was started after
+the recorded run and had not finished when work on this run stopped, so it must be made again
+before release 1.1 is declared.
+
+Not checked
+-----------
+
+The floorplan check was not run on route-14 (it runs in CI, which passed at commit 8b13655 in
+run ci-12 on the same code). The cause of the routed register spread was not traced. The top's
+DRC covers the deck's sample of 584 of 2,920 windows.
