@@ -61,7 +61,11 @@ The routed repair gave up setup slack for slew: +36.2 ps before it, +4.6 ps afte
 rounds in the flow's two-corner session. The hold buffers follow the 20 ps hold margin before
 routing (route-12 had 20,376). The routed register spread, 64.9 ps at SS, is over the 60 ps aim
 again (50.5 ps in route-13); the earliest register is ``u_spine.write_valid[2][2]`` (424.2 ps), the
-latest the skid register ``u_west.skid_data[168]`` (489.1 ps). Its cause was not traced in this run.
+latest the skid register ``u_west.skid_data[168]`` (489.1 ps). The 132 registers behind
+``u_west.g_skid[1].u_gate`` grow most from the tree to the routed database (latest 472.0 to
+489.1 ps), and the ungated registers' earliest moves from 430.1 to 424.2 ps. That gate's wire to
+its first buffer is 1.1 um, so unlike route-12 the delay grows in the buffers below it or in the
+tree above it, which was not traced further.
 
 Project checks
 --------------
@@ -131,5 +135,5 @@ Not checked
 -----------
 
 The floorplan check was not run on route-14 (it runs in CI, which passed at commit 8b13655 in
-run ci-12 on the same code). The cause of the routed register spread was not traced. The top's
+run ci-12 on the same code). The routed register spread was traced only to the gate whose registers grow most. The top's
 DRC covers the deck's sample of 584 of 2,920 windows.
