@@ -659,3 +659,14 @@ signoff-top-10) and holds the figures that later sign-off runs of each level are
      - n/m
      - all 26 parts passed in 1,997 s, beside the top's sign-off run of route-14
      - `route-14.rst <route-14.rst>`_
+   * - ci-13
+     - fe25e61
+     - both
+     - make ci, clean clone, empty HOME
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - all 26 parts passed in 2,139 s, beside the top's release run of route-14
+     - `route-14.rst <route-14.rst>`_
