@@ -92,6 +92,10 @@ route-13g     a kept buffer beside each flip-flop whose output        margins +8
 route-13h     the same over 50 um (3,506 outputs)                     setup after global route
                                                                       +7.7 ps (15 ps margin
                                                                       missed); stopped
+route-13i     route-13g with the buffering repeated after each        margins +84.8, +45.8, +39.8,
+              timing repair before routing (commit 0949c4a)           +36.0 ps; sign-off's
+                                                                      electrical and slack items
+                                                                      pass (+13.1 / +12.2 ps)
 ============  ======================================================  ===========================
 
 In route-13g every pin left over is the input of a gate that the setup repair at placement had
