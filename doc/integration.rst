@@ -536,6 +536,6 @@ closed.
      - route-14
    * - Surviving mutants
      - 2 control mutants in the tile and 7 mutants at the top (2 of 30 and 5 of 20 control
-       mutants), all but one argued unreachable from the ports; control mutant 113 has no better
-       test yet
+       mutants), each argued unreachable from the ports (or, for one counter bit, 2^28 transfers
+       away)
      - signoff-tile-14, signoff-top-14

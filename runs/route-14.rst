@@ -123,8 +123,11 @@ Mutants caught, all and control    28/30, 16/20    28/30, 15/20
 =================================  ==============  ==============
 
 Control mutant 113 (``u_tile_0.core_reset`` stuck at 0 as the condition that clears
-``stage_valid``) was caught in signoff-top-10 and survives in signoff-top-14 with the RTL and the
-benches unchanged. It has no better test yet.
+``stage_valid``) was not among signoff-top-10's survivors and survives in signoff-top-14 with the
+RTL and the benches unchanged. It changes no output (``runs/mutants-top-survivors.rst``): every
+core reset lasts at least 88 cycles, and ``stage_valid`` is empty after 9, so no bench can catch
+it. Sign-off's own proof found it equivalent in the second run on commit 51449ec and did not
+close this time.
 
 ``make signoff`` as a whole ends with a failure, because the top's RC correlation fails.
 The top's release run (``signoff run signoff/twa_top.toml --release``) was started after
