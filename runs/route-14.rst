@@ -65,7 +65,46 @@ latest the skid register ``u_west.skid_data[168]`` (489.1 ps). The 132 registers
 ``u_west.g_skid[1].u_gate`` grow most from the tree to the routed database (latest 472.0 to
 489.1 ps), and the ungated registers' earliest moves from 430.1 to 424.2 ps. That gate's wire to
 its first buffer is 1.1 um, so unlike route-12 the delay grows in the buffers below it or in the
-tree above it, which was not traced further.
+tree above it.
+
+Clock spread trace
+------------------
+
+The clock path to ``u_west.skid_data[168]`` was reported with the tree's database on placement
+estimates and with the routed database on extracted wires, both at SS in one-corner sessions
+(scratch scripts, not kept). Its arrival grows by 17.3 ps, spread over every level from the leaf
+buffer that feeds the gate down:
+
+=======================================  =================  =================  ========
+Part of the clock path (capture, SS)     after the tree     routed             growth
+=======================================  =================  =================  ========
+Tree down to the gate's clock pin        351.2 ps           355.9 ps           +4.7 ps
+Clock gate ``ICGx2``                     27.2 ps            29.2 ps            +2.0 ps
+Gate's root buffer ``BUFx10``, 8 leaves  29.1 ps (18.0 fF)  32.8 ps (27.3 fF)  +3.7 ps
+Root buffer's wire to the leaf           4.3 ps             7.6 ps             +3.3 ps
+Leaf buffer ``BUFx6f`` and its wire      26.0 ps            29.7 ps            +3.7 ps
+Whole path, clock port to register       438.0 ps           455.3 ps           +17.3 ps
+=======================================  =================  =================  ========
+
+Two nets carry it. The gate's root net spans two groups of its registers about 40 um apart (two
+of its eight leaves at x = 91 to 95 um, six at 135 to 143 um), with 96 um of routed wire, whose
+capacitance is 20.3 fF extracted against 10.9 fF estimated on the same placement (1.86 times).
+The gate's own clock comes from ``clknet_leaf_24_clk``, a 136 um net that feeds four clock gates
+and three buffers from x = 45 to 133 um, with the skid gate at its far end; its wire capacitance
+is 26.3 fF against 18.6 fF (1.42 times). Over all 1,473 clock nets the extracted wire
+capacitance is 1.08 times the estimate, and 1.05 to 1.21 times on average in 20 um bands of nets of 40 um or more, so the
+tree builder and the gate balancing, which see only the estimates, under-count most the long
+nets that this gate sits on. At the end of the tree stage the gate's registers already stand
+13.1 ps after the mean (470.5 against 457.4 ps), beyond the balancing's 10 ps tolerance: the last
+balancing round left the gate alone, so the repair and legalization after it moved the group.
+
+Balancing on global-route estimates was considered and measured on the same tree: after a
+global route of the tree's database, the group stands 18.6 ps after the mean (507.6 against
+489.0 ps), between the placement estimate (+13.1) and the routed figure (+29.2), while every
+register reads about 32 ps later than routed and the spread reads 74.1 ps. Those estimates would
+move the gates by the wrong amounts, so they were not used. No layout was made with a change
+from this trace; it is the cause that a next attempt would start from (split the skid gate's
+root net by register group, and balance once more after the tree stage's repair).
 
 Project checks
 --------------
@@ -138,5 +177,5 @@ Not checked
 -----------
 
 The floorplan check was not run on route-14 (it runs in CI, which passed at commit 8b13655 in
-run ci-12 on the same code). The routed register spread was traced only to the gate whose registers grow most. The top's
+run ci-12 on the same code). The routed register spread was traced at one register of the gate whose registers grow most, and no layout was made from the trace. The top's
 DRC covers the deck's sample of 584 of 2,920 windows.
