@@ -4,8 +4,8 @@ Runs
 One row a run that decided something. Timing is setup at SS with 5% OCV and 25 ps of uncertainty;
 before the clock tree it uses ideal clocks, so hold, overflow and DRC are not measured yet (n/m).
 Each record named in the last column gives the paths, the diagnosis and the fix.
-``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` (runs signoff-tile-10 and
-signoff-top-10) and holds the figures that later sign-off runs of each level are compared with.
+``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` (runs signoff-tile-14 and
+signoff-top-14) and holds the figures that later sign-off runs of each level are compared with.
 
 .. list-table::
    :header-rows: 1
@@ -669,4 +669,16 @@ signoff-top-10) and holds the figures that later sign-off runs of each level are
      - n/m
      - n/m
      - all 26 parts passed in 2,139 s, beside the top's release run of route-14
+     - `route-14.rst <route-14.rst>`_
+   * - route-14a, route-14b
+     - f50fa7a with one change each (work trees)
+     - top
+     - clock tree, from route-14's placement
+     - -7.3 and +29.3 (tree, flow)
+     - n/m
+     - +19.9 and +20.0 (FF, tree)
+     - n/m
+     - n/m
+     - late clock gates moved up the tree and buffered back; register spread at the tree 134.7 and
+       81.1 ps (48.8 in route-14); not kept
      - `route-14.rst <route-14.rst>`_

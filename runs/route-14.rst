@@ -102,9 +102,40 @@ Balancing on global-route estimates was considered and measured on the same tree
 global route of the tree's database, the group stands 18.6 ps after the mean (507.6 against
 489.0 ps), between the placement estimate (+13.1) and the routed figure (+29.2), while every
 register reads about 32 ps later than routed and the spread reads 74.1 ps. Those estimates would
-move the gates by the wrong amounts, so they were not used. No layout was made with a change
-from this trace; it is the cause that a next attempt would start from (split the skid gate's
-root net by register group, and balance once more after the tree stage's repair).
+move the gates by the wrong amounts, so they were not used. Two trials below were made
+from this trace.
+
+Trials after the run
+--------------------
+
+Each trial rebuilt the top from route-14's placement in a work tree at commit f50fa7a with one
+change to the tree stage, at the same thread count (6), and was judged at the tree stage by
+``make clock-report``'s script on placement estimates at SS and by the stage's own slack. Neither
+change was kept.
+
+============  ======================================================  ===========================
+Trial         Change                                                  Result at the tree stage
+============  ======================================================  ===========================
+route-14a     a gate or tile more than 10 ps late that no net above   77 pins moved, mean latency
+              matches is moved to the nearest earlier net above and   454.7 to 482.3 ps, spread
+              buffered back (``BUFx12f``), in every balancing round,  134.7 ps (48.8 in
+              and one more round after the stage's repair, then hold  route-14), setup -7.3 ps
+              repair                                                  (35 ps wanted); stopped
+route-14b     the same, in the round after the repair only            8 pins moved; skid group
+                                                                      +5.1 ps from the mean
+                                                                      (+13.1 in route-14), but
+                                                                      spread 81.1 ps and setup
+                                                                      +29.3 ps; stopped
+============  ======================================================  ===========================
+
+In route-14b the balancing moved ``u_tile_5/clk`` from ``clknet_leaf_7_clk`` up to
+``clknet_5_5__f_clk``, which also feeds the branch of ``u_east.g_column[0].g_delay[1].u_gate``;
+that gate's 128 registers then came 46 ps after the mean (504.5 ps, 456.9 ps in route-14), and
+the tile's own pin came later rather than earlier (19.9 ps late before the move, 16.8 ps after).
+A pin moved up the tree brings a long wire to a net that feeds many others, and the balancing
+judges only the moved pin. Moving clock pins by their timing alone therefore does not serve; a
+next attempt would shorten the skid gate's own nets (its root net over two register groups, and
+its place at the far end of the leaf net above it).
 
 Project checks
 --------------
@@ -177,5 +208,5 @@ Not checked
 -----------
 
 The floorplan check was not run on route-14 (it runs in CI, which passed at commit 8b13655 in
-run ci-12 on the same code). The routed register spread was traced at one register of the gate whose registers grow most, and no layout was made from the trace. The top's
+run ci-12 on the same code). The routed register spread was traced at one register of the gate whose registers grow most; trials route-14a and route-14b were judged at the tree stage only and not routed. The top's
 DRC covers the deck's sample of 584 of 2,920 windows.
