@@ -501,12 +501,10 @@ instance. Otherwise the top's Liberty views stand for the block at each corner.
 Open items and estimates
 ========================
 
-Both levels pass sign-off on route-14 (SIGNOFF PASS in signoff-tile-14 and signoff-top-14), and
-both runs wrote their figures for the record. Commit 0949c4a is the candidate for release 1.1.
-The tile's release run passed on route-14. The top's release run has
-not finished, so release 1.1 is not declared yet. These notes describe the candidate at commit
-0949c4a, and the notes at commit d8242b2 give release 1.0's values. The items below are open, and the figures they name are estimates until they are
-closed.
+These notes describe release 1.1 (commit 0949c4a, run route-14). Both levels pass sign-off
+there (SIGNOFF PASS in signoff-tile-14 and signoff-top-14, both recorded) and in the release runs
+of both levels. The notes at commit d8242b2 give release 1.0's values. The items below are open,
+and the figures they name are estimates until they are closed.
 
 * The SRAMs are the kit's ``fakeram`` macros. Their only timing view is typical, so every path
   through them carries a 10% derate at every corner and every timing figure that rests on them is

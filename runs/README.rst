@@ -682,3 +682,15 @@ signoff-top-14) and holds the figures that later sign-off runs of each level are
      - late clock gates moved up the tree and buffered back; register spread at the tree 134.7 and
        81.1 ps (48.8 in route-14); not kept
      - `route-14.rst <route-14.rst>`_
+   * - release-1.1
+     - 0949c4a (after make signoff, route-14)
+     - both
+     - release runs of sign-off
+     - tile +31.3, top +13.1
+     - 0
+     - tile +16.2, top +12.2 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS at both levels with the release bars (tile 29 items, top 30), figures equal to
+       the record; top run 111 minutes
+     - `signoff-top-14-release.txt <signoff-top-14-release.txt>`_

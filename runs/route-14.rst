@@ -200,9 +200,11 @@ it. Sign-off's own proof found it equivalent in the second run on commit 51449ec
 close this time.
 
 ``make signoff`` as a whole ends with a failure, because the top's RC correlation fails.
-The top's release run (``signoff run signoff/twa_top.toml --release``) was started after
-the recorded run and had not finished when work on this run stopped, so it must be made again
-before release 1.1 is declared.
+The top's release run (``signoff run signoff/twa_top.toml --release``), made after the
+recorded run in the same build, passed with 30 items in 111 minutes, its figures equal to the
+record (``runs/signoff-top-14-release.txt``). Its mutant item found control mutant 113 equivalent
+by its own proof and drew another in its place, so 16 of 20 control mutants were caught. Commit
+0949c4a is therefore release 1.1.
 
 Not checked
 -----------
