@@ -11,6 +11,39 @@ source [file join $::env(FLOW_DIR) $::env(LEVEL) clock.tcl]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Give long clock nets double spacing
+# On route-14's top, routed clock nets of 40 um or more carried 1.05 to 1.21
+# times the wire capacitance that the tree was balanced on, and 1.86 times on
+# the write skid gate's root net.
+if {[info exists clock_spacing_length]} {
+  create_ndr -name clock_spacing -spacing [list $clock_spacing_layers *2]
+  set spaced 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match clknet* [$net getName]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+    if {$length >= $clock_spacing_length} {
+      assign_ndr -ndr clock_spacing -net [$net getName]
+      incr spaced
+    }
+  }
+  puts "grt: $spaced clock nets of $clock_spacing_length um or more given double spacing"
+}
+
 # Route on the gcell grid, leaving the detailed router its share of tracks
 # Without -allow_congestion the stage stops on overflow, before detailed routing.
 if {[info exists route_layer_adjustment]} {

@@ -30,6 +30,8 @@ set control_width 80.0
 set control_height 40.0
 set signal_layers M2-M7
 set clock_layers M4-M7
+set clock_spacing_layers M4:M7
+set clock_spacing_length 40
 set scan_enable_port scan_en
 # Reset and scan-enable nets whose slew each stage reports, with the aim
 # that leaves a fifth of the cells' 320 ps limit to the routes
