@@ -694,3 +694,26 @@ signoff-top-14) and holds the figures that later sign-off runs of each level are
      - SIGNOFF PASS at both levels with the release bars (tile 29 items, top 30), figures equal to
        the record; top run 111 minutes
      - `signoff-top-14-release.txt <signoff-top-14-release.txt>`_
+   * - ci-14
+     - 71cfc68
+     - both
+     - make ci, clean clone, empty HOME
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - all 26 parts passed in 1,646 s, alone on the machine
+     - `route-14.rst <route-14.rst>`_
+   * - route-14c
+     - 71cfc68 with long clock nets double spaced (work tree; commit f18b517)
+     - top
+     - routed, from route-14's tree
+     - +5.3 (flow, routed)
+     - 0
+     - +15.6 (FF)
+     - 0
+     - 0
+     - routed register spread 54.5 ps at SS, 42.2 at FF (64.9 and 52.8 in route-14); margins +15.8
+       on global routes, +11.7 after extraction; RC correlation 16.97%
+     - `route-14.rst <route-14.rst>`_

@@ -108,10 +108,11 @@ from this trace.
 Trials after the run
 --------------------
 
-Each trial rebuilt the top from route-14's placement in a work tree at commit f50fa7a with one
-change to the tree stage, at the same thread count (6), and was judged at the tree stage by
-``make clock-report``'s script on placement estimates at SS and by the stage's own slack. Neither
-change was kept.
+Each trial rebuilt the top in a work tree with one change, at the same thread count (6). The
+first two started from route-14's placement at commit f50fa7a, changed the tree stage and were
+judged at the tree stage by ``make clock-report``'s script on placement estimates at SS and by
+the stage's own slack; neither change was kept. The third started from route-14's tree at commit
+71cfc68, changed global routing and was judged on the routed database.
 
 ============  ======================================================  ===========================
 Trial         Change                                                  Result at the tree stage
@@ -126,6 +127,11 @@ route-14b     the same, in the round after the repair only            8 pins mov
                                                                       (+13.1 in route-14), but
                                                                       spread 81.1 ps and setup
                                                                       +29.3 ps; stopped
+route-14c     every clock net whose pins span 40 um or more (94       routed spread 54.5 ps at SS
+              nets) routed with double spacing on M4 to M7            and 42.2 ps at FF; margins
+              (commit f18b517)                                        +15.8 ps on global routes,
+                                                                      +11.7 ps after extraction;
+                                                                      kept
 ============  ======================================================  ===========================
 
 In route-14b the balancing moved ``u_tile_5/clk`` from ``clknet_leaf_7_clk`` up to
@@ -133,9 +139,17 @@ In route-14b the balancing moved ``u_tile_5/clk`` from ``clknet_leaf_7_clk`` up 
 that gate's 128 registers then came 46 ps after the mean (504.5 ps, 456.9 ps in route-14), and
 the tile's own pin came later rather than earlier (19.9 ps late before the move, 16.8 ps after).
 A pin moved up the tree brings a long wire to a net that feeds many others, and the balancing
-judges only the moved pin. Moving clock pins by their timing alone therefore does not serve; a
-next attempt would shorten the skid gate's own nets (its root net over two register groups, and
-its place at the far end of the leaf net above it).
+judges only the moved pin. Moving clock pins by their timing alone therefore does not serve.
+
+Route-14c leaves the tree as it was balanced and makes the long clock wires carry what the
+estimates gave them, by spacing them from their neighbours. In its routed database the skid
+gate's registers stand 16.8 ps after the mean (466.9 against 450.1 ps, 29.2 ps in route-14), the
+mean moves from 457.0 to 450.1 ps, and the latest register is ``u_spine.north[2][2][15]``
+(475.0 ps). The routed gate passes (no router violation, routed setup +5.3 ps and hold +15.6 ps
+at FF in the flow's session), and the top's RC correlation reads 16.97% worst and 1.58% mean,
+as before. Spacing costs setup on the global routes (+15.8 ps against +39.8 ps in route-14,
+with 15 ps wanted) and after extraction (+11.7 against +36.0 ps). Sign-off was not run on the
+trial; run route-15, ``make signoff`` at commit f18b517, judges it.
 
 Project checks
 --------------
@@ -210,5 +224,5 @@ Not checked
 -----------
 
 The floorplan check was not run on route-14 (it runs in CI, which passed at commit 8b13655 in
-run ci-12 on the same code). The routed register spread was traced at one register of the gate whose registers grow most; trials route-14a and route-14b were judged at the tree stage only and not routed. The top's
+run ci-12 on the same code). The routed register spread was traced at one register of the gate whose registers grow most; trials route-14a and route-14b were judged at the tree stage only and not routed, and route-14c was not run through sign-off. CI run ci-14, a clean clone of commit 71cfc68 (route-14's code with the records of this session) with an empty ``HOME``, passed all 26 parts in 1,646 s. The top's
 DRC covers the deck's sample of 584 of 2,920 windows.
