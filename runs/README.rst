@@ -4,8 +4,8 @@ Runs
 One row a run that decided something. Timing is setup at SS with 5% OCV and 25 ps of uncertainty;
 before the clock tree it uses ideal clocks, so hold, overflow and DRC are not measured yet (n/m).
 Each record named in the last column gives the paths, the diagnosis and the fix.
-``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` (runs signoff-tile-14 and
-signoff-top-14) and holds the figures that later sign-off runs of each level are compared with.
+``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` (runs signoff-tile-15 and
+signoff-top-15) and holds the figures that later sign-off runs of each level are compared with.
 
 .. list-table::
    :header-rows: 1
@@ -717,3 +717,15 @@ signoff-top-14) and holds the figures that later sign-off runs of each level are
      - routed register spread 54.5 ps at SS, 42.2 at FF (64.9 and 52.8 in route-14); margins +15.8
        on global routes, +11.7 after extraction; RC correlation 16.97%
      - `route-14.rst <route-14.rst>`_
+   * - route-15
+     - f18b517 (make signoff, clean clone)
+     - both
+     - whole sign-off runs of both levels, recorded
+     - tile +31.3, top +9.2 (sign-off)
+     - 0
+     - tile +16.2, top +14.0 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS at both levels; margins met (top +84.8, +45.8, +15.8, +11.7); routed register
+       spread 54.5 ps at SS (aim 60); top RC correlation 16.97% missed
+     - `route-15.rst <route-15.rst>`_
