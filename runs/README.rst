@@ -729,3 +729,14 @@ signoff-top-15) and holds the figures that later sign-off runs of each level are
      - SIGNOFF PASS at both levels; margins met (top +84.8, +45.8, +15.8, +11.7); routed register
        spread 54.5 ps at SS (aim 60); top RC correlation 16.97% missed
      - `route-15.rst <route-15.rst>`_
+   * - ci-15
+     - bd42d84
+     - both
+     - make ci, clean clone, empty HOME
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - all 26 parts passed in 1,695 s with the long clock nets double spaced (commit f18b517)
+     - `route-15.rst <route-15.rst>`_
