@@ -524,9 +524,19 @@ module twa_west
     end
   end
 
+  // A write parked behind the load of a transfer that an early swap holds is released when that
+  // load starts after the hold, not when the waiting load ahead of it starts.
+  logic held_ahead;
+  logic w_behind_held;
+  logic release_write;
+
+  assign held_ahead = w_fresh ? (in_valid & !in_new & in_has_load) : w_behind_held;
+  assign release_write = load_start & (!held_ahead | start_input);
+
   // release parked writes and track the write collision window
   always_ff @(posedge clk) begin
-    w_yields <= w_parked & !load_start;
+    w_yields <= w_parked & !release_write;
+    w_behind_held <= held_ahead & in_held;
     window_clear <= (block_next == 5'd0) & (block_count == 5'd0);
   end
 
@@ -674,6 +684,7 @@ module twa_west
   logic       skid_next_break;
   logic [2:0] skid_next_tile;
   logic       input_stays;
+  logic       input_busy;
   logic       held_next;
   logic       write_next;
 
@@ -682,10 +693,15 @@ module twa_west
   assign skid_next_valid = wr_ready ? (w_valid & !w_issue) : (skid_valid & !skid_issue);
   assign skid_next_break = wr_ready ? w_break : skid_break;
   assign skid_next_tile = wr_ready ? w_tile : skid_tile;
-  assign input_stays = !wr_ready & w_valid & !w_issue & !skid_next_valid;
+  assign input_stays = !wr_ready & w_valid & !w_issue;
+
+  // A write kept behind a skid entry that issues next leaves one cycle later, and finds its
+  // tile busy if the skid entry goes to the same tile.
+  assign input_busy = skid_next_valid ? ((drain_next[w_tile] > 5'd1) | (skid_next_tile == w_tile))
+                                      : (drain_next[w_tile] != 5'd0);
 
   assign held_next = (skid_next_valid & skid_next_break & (drain_next[skid_next_tile] != 5'd0))
-                   | (input_stays & w_break & (drain_next[w_tile] != 5'd0));
+                   | (input_stays & w_break & input_busy);
   assign write_next = !rst_stage & !rst_wr_stage & !held_next & (block_next == 5'd0)
                     & !(waiting_state & !(|open_next));
 
