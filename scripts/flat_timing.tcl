@@ -146,6 +146,7 @@ set boundary [get_pins [lmap tile $tiles {string cat [get_full_name $tile] /*}]]
 file mkdir [file dirname $report]
 set channel [open $report w]
 set summary [list "flat $corner:"]
+set misses {}
 puts $channel "Flat timing of twa_top at $corner"
 puts $channel ""
 puts $channel "top netlist   $top_netlist"
@@ -184,6 +185,14 @@ foreach {check side} {setup max hold min} {
   path_table $channel $crossing
   lappend summary [format "%s worst %.1f ps, tns %.1f ps, boundary %s ps;" $check $worst $tns \
     [expr {$boundary_worst eq "none" ? "none" : [format %.1f $boundary_worst]}]]
+
+  # Note every negative slack
+  if {$worst < 0} {
+    lappend misses [format "worst %s slack %.1f ps" $check $worst]
+  }
+  if {$boundary_worst ne "none" && $boundary_worst < 0} {
+    lappend misses [format "worst %s slack through the tile boundary %.1f ps" $check $boundary_worst]
+  }
 }
 
 # Give the worst boundary path in full
@@ -198,4 +207,13 @@ puts [join $summary " "]
 set channel [open $report a]
 puts $channel ""
 puts $channel [join $summary " "]
+foreach miss $misses {
+  puts $channel "FAIL $miss is below 0"
+}
 close $channel
+
+# Fail on negative slack at this corner
+if {[llength $misses] > 0} {
+  fail "at $corner, [join $misses {, }], below 0"
+}
+puts "flat_timing: PASS at $corner, every slack at least 0"

@@ -128,21 +128,27 @@ define flat_estimate
 	  grep '^flat_timing' $(FLAT_DIR)/twa_top.$(1).log; fi
 endef
 
-# The small case must pass with its own parasitics and fail with a tile SPEF
-# of other nets or one that does not parse.
+# The small case must pass with its own parasitics and constraints, and fail
+# with a tile SPEF of other nets, one that does not parse, a clock too fast for
+# it or a hold uncertainty above its hold slack.
 flat_case = CORNER=SS TOP_NETLIST=$(FLAT_CASE)/top.v TOP_SPEF=$(FLAT_CASE)/top.spef \
-  TILE_NETLIST=$(FLAT_CASE)/tile.v TILE_SPEF=$(FLAT_CASE)/$(1).spef SDC=$(FLAT_CASE)/top.sdc \
+  TILE_NETLIST=$(FLAT_CASE)/tile.v TILE_SPEF=$(FLAT_CASE)/$(2).spef SDC=$(FLAT_CASE)/$(3).sdc \
   TILE_SDC=$(FLAT_CASE)/top.sdc MAX_UNANNOTATED=0 REPORT=$(FLAT_DIR)/case_$(1).txt \
   $(call layout,scripts/flat_timing.tcl) > $(FLAT_DIR)/case_$(1).log 2>&1
 
+FLAT_BAD_CASES := tile_bad:tile_bad:top:'lack parasitics' tile_broken:tile_broken:top:'does not read' \
+  tight:tile:top_tight:'worst setup slack -[0-9.]* ps' hold:tile:top_hold:'worst hold slack -[0-9.]* ps'
+
 flat-timing-bad: $(TECH_DIR)/tech.tcl
 	@mkdir -p $(FLAT_DIR)
-	@$(call flat_case,tile) || { tail -5 $(FLAT_DIR)/case_tile.log; echo "flat-timing-bad: the good case failed"; exit 1; }
-	@for case in tile_bad:'lack parasitics' tile_broken:'does not read'; do \
-	  name=$${case%%:*}; reason=$${case#*:}; \
-	  if $(call flat_case,$$name); then echo "flat-timing-bad: $$name passed"; exit 1; fi; \
+	@$(call flat_case,good,tile,top) || { tail -5 $(FLAT_DIR)/case_good.log; echo "flat-timing-bad: the good case failed"; exit 1; }
+	@grep '^flat_timing: PASS' $(FLAT_DIR)/case_good.log
+	@for case in $(FLAT_BAD_CASES); do \
+	  name=$${case%%:*}; rest=$${case#*:}; spef=$${rest%%:*}; rest=$${rest#*:}; \
+	  sdc=$${rest%%:*}; reason=$${rest#*:}; \
+	  if $(call flat_case,$$name,$$spef,$$sdc); then echo "flat-timing-bad: $$name passed"; exit 1; fi; \
 	  grep -q "FAIL.*$$reason" $(FLAT_DIR)/case_$$name.log \
-	    || { echo "flat-timing-bad: $$name failed for another reason"; exit 1; }; \
+	    || { tail -3 $(FLAT_DIR)/case_$$name.log; echo "flat-timing-bad: $$name failed for another reason"; exit 1; }; \
 	  grep 'FAIL' $(FLAT_DIR)/case_$$name.log; done
 	@echo "flat-timing-bad: failed as expected"
 
