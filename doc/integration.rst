@@ -214,8 +214,10 @@ The core reset ``rst`` lasts at least 88 cycles from the synchronized release of
 write-path reset follows it by 88 cycles at both its start and its end, so that every write
 accepted before the reset is still completed. ``op_ready`` rises when the core reset ends and
 ``wr_ready`` when the write-path reset ends. Wait for the ready ports rather than counting cycles.
+The counts in the table are the edges at which the outputs change. A master first samples the new
+value one edge later.
 
-.. list-table:: Core reset sequence (RTL of commit ec7f54c, simulated)
+.. list-table:: Core reset sequence
    :header-rows: 1
    :widths: 40 60
 
@@ -228,8 +230,9 @@ accepted before the reset is still completed. ``op_ready`` rises when the core r
    * - ``wr_ready`` rises
      - 88 edges after ``op_ready`` (179 after that first edge)
 
-On the APB side ``apb_pready`` is 0 while ``presetn`` is asserted, and an access that starts in the
-first ``pclk`` cycle after the release completes normally.
+On the APB side ``apb_pready`` falls at the third rising edge of ``pclk`` that samples ``presetn``
+low and stays 0 until an access after the release. An access started in the first two cycles after
+the release completes normally, after up to two wait states.
 
 A core reset keeps the weights and scales in the SRAMs and completes every write that was accepted
 before it. It makes both stationary blocks of every lane invalid, so you must load and wait for

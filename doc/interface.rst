@@ -255,12 +255,13 @@ Loads
 
 A load is outstanding from its acceptance until it has filled every tile. At most one load
 executes and one waits. A load starts only when no tile has an open burst and every tile's write
-engine is idle. Its duration and the point at which the shadow blocks are complete are given in
+engine is idle. A load that waits behind an executing load starts T_FILL + 1 cycles after that
+load started, once no burst is open and every write engine is idle. Its duration and the point at which the shadow blocks are complete are given in
 *Malegaon-TWA specification*, section Loads.
 
 ``op_loaded`` is 1 when no load is outstanding and the shadow blocks hold a completed load that has
 not been swapped in. It falls in the cycle after a swap or a load is accepted, and it is 0 after a
-core reset. When it rises, a swap accepted from then on reaches every tile after that tile's
+core reset. It stays 0 while a transfer is held by an early swap. When it rises, a swap accepted from then on reaches every tile after that tile's
 shadow blocks are complete. It rises no more than two cycles after the earliest edge at which that
 holds.
 
@@ -285,7 +286,10 @@ that cover each case.
      - The transfer is held in the west input register and ``ERR_EARLY_SWAP`` is set. ``op_ready``
        is 0 from the next cycle until the loads accepted before it have completed. The transfer
        then proceeds normally, including any load that it carries, and ``op_ready`` returns to 1.
-       Its result and every later result leave later by the length of the hold.
+       Its result and every later result leave later by the length of the hold. A load that the
+       transfer carries is accepted with it. It replaces no waiting load, starts or waits when the
+       hold ends, and a write accepted after the transfer takes effect after it, unless a burst is
+       open when the write reaches the band.
      - ``holds``, ``random``
    * - ``op_loaded`` = 0, no load outstanding (unloaded swap)
      - Accepted without a hold, and ``ERR_UNLOADED_SWAP`` is set. The blocks are swapped and the
@@ -347,8 +351,8 @@ and every write takes effect and reaches its tile in acceptance order.
 * while an order-breaking write is held in the west band until its tile's write engine is idle,
   except in the first cycle after its acceptance,
 * while a load waits and no burst is open, so that the write engines go idle and the load can
-  start, except in the first cycle after the load or the write that ended the last open burst was
-  accepted,
+  start, except in the first cycle after the write that ended the last open burst, or a load that
+  found no other load waiting, was accepted,
 * from the cycle after a load starts until a write accepted next can no longer reach a tile less
   than N + 2 edges after the load did.
 
@@ -362,10 +366,11 @@ APB registers
 =============
 
 The slave is APB3 with byte addresses and word access. Registers in the ``pclk`` domain complete
-with no wait state. An access to a core register crosses to ``clk`` through a request and
+with no wait state, except just after the ``presetn`` release. An access to a core register crosses to ``clk`` through a request and
 acknowledge handshake, and ``apb_pready`` rises when the acknowledge returns. A core-register
 write takes effect in the core before its ``apb_pready``, so a following read sees it.
-``apb_pready`` is 0 while ``presetn`` is asserted.
+``apb_pready`` falls at the third rising edge of ``pclk`` that samples ``presetn`` low and stays 0
+until an access after the release.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -471,7 +476,8 @@ order is free.
      - It waits behind the executing load.
      - ``random``
    * - A load accepted while another waits
-     - It replaces the waiting load, which never takes place.
+     - It replaces the waiting load, which never takes place, unless it rides on a transfer held by
+       an early swap. A write waiting behind the replaced load takes effect after the new one.
      - ``holds``
    * - A load accepted while the shadow blocks hold a completed load not yet swapped in
      - The new load overwrites the shadow blocks. ``op_loaded`` falls.
@@ -555,13 +561,15 @@ Resets and Sizes and margins.
        with that error response. The order is free, and no access is left pending.
      - ``apb``
    * - ``presetn`` asserted
-     - SCRATCH clears and the pclk side of the crossing resets. ``apb_pready`` is 0 while
-       ``presetn`` is asserted and an access in progress is abandoned. A core-register write
+     - SCRATCH clears and the pclk side of the crossing resets. ``apb_pready`` falls at the third
+       rising edge of ``pclk`` that samples ``presetn`` low and stays 0 until an access after the
+       release. An access in progress is abandoned. A core-register write
        already in the crossing may or may not take effect, and no other core register changes.
        Core traffic, the core error bits and the counters are not affected.
      - ``apb_reset``
    * - ``presetn`` released
-     - An access started in the first cycle after the release completes normally.
+     - An access started in the first two cycles after the release completes normally, after up
+       to two wait states.
      - ``apb_reset``
 
 
