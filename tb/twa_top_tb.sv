@@ -1421,6 +1421,196 @@ module twa_top_tb;
     drain();
   endtask
 
+  // wr_ready must be 0 in the cycles before edges first_edge to last_edge
+  task automatic write_port_shut(longint first_edge, longint last_edge, longint origin, string reason);
+    while (edge_count + 1 <= last_edge) begin
+      if (edge_count + 1 >= first_edge && wr_ready === 1'b1) begin
+        fail($sformatf("wr_ready 1 before edge %0d (%0d from the first write) while %s", edge_count + 1,
+                       edge_count + 1 - origin, reason));
+        return;
+      end
+      @(negedge clk);
+    end
+  endtask
+
+  // wr_ready must be 0 from the cycle before first_edge through the cycle in which op_ready
+  // returns, which is the cycle in which the held transfer and its load proceed
+  task automatic write_port_shut_for_hold(longint first_edge, longint origin, string reason);
+    int waited;
+    while (edge_count + 1 < first_edge) begin
+      @(negedge clk);
+    end
+    waited = 0;
+    forever begin
+      if (wr_ready === 1'b1) begin
+        fail($sformatf("wr_ready 1 before edge %0d (%0d from the closing row) while %s", edge_count + 1,
+                       edge_count + 1 - origin, reason));
+        return;
+      end
+      if (op_ready === 1'b1) begin
+        $display("held transfer proceeds before edge %0d (%0d from the closing row)", edge_count + 1,
+                 edge_count + 1 - origin);
+        return;
+      end
+      @(negedge clk);
+      waited++;
+      if (waited == 2000) begin
+        fail("op_ready never rose behind the held early swap");
+        return;
+      end
+    end
+  endtask
+
+  // A second order break taken in the first cycle after the first waits behind it, and the
+  // port stays shut until the second has left the band.
+  task automatic held_break_case();
+    longint origin;
+    longint row5_edge;
+    longint row20_edge;
+    bit written [32];
+
+    $display("two order breaks behind rows 0 to 5 of tile 1 block 3");
+    flowing_burst(1, 3, 0, 5, 0);
+    row5_edge = edge_count;
+    origin = row5_edge - 5;
+    wr_send(1, 10, 3, row_content(1, 3, 10));
+    wr_send(1, 20, 3, row_content(1, 3, 20));
+    row20_edge = edge_count;
+    $display("first write at edge %0d, row 20 taken at edge %0d", origin, row20_edge);
+    if (row20_edge != origin + 7) begin
+      fail($sformatf("rows 10 and 20 were taken by edge %0d, not at edges 6 and 7", row20_edge - origin));
+    end
+
+    // Row 20 leaves no earlier than two drains of tile 1 after row 5, so the window closes a
+    // cycle before that.
+    fork
+      begin
+        wr_send(1, 25, 3, row_content(1, 3, 25));
+        $display("row 25 taken at edge %0d (%0d from the first write)", edge_count, edge_count - origin);
+        write_burst(1, 3, 26, 31);
+      end
+      write_port_shut(row20_edge + 2, row5_edge + 2 * WR_DRAIN - 1, origin,
+                      "the order break to tile 1 row 20 is held");
+    join
+    order_error_check("two held order breaks");
+
+    // rows as written, through the loads whose lanes all fall on written rows
+    for (int row = 0; row < 32; row++) begin
+      written[row] = row <= 5 || row == 10 || row == 20 || row >= 25;
+    end
+    for (int tile = 0; tile < TILES; tile++) begin
+      if (tile != 1) begin
+        write_burst(tile, 3, 0, 31);
+      end
+    end
+    for (int group = 0; group < row_groups(); group++) begin
+      bit whole;
+      whole = 1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (group * LANES + lane < 32 && !written[group * LANES + lane]) begin
+          whole = 0;
+        end
+      end
+      if (whole) begin
+        load_and_swap(LOAD_ROWS, {5'(group), 4'(3)});
+        stream_batch(2, 0, 0);
+      end
+    end
+    drain();
+  endtask
+
+  // Rows 0 to 30 of tile 0 block 0 keep a burst open while load 0x039 waits. A transfer with
+  // an early swap and load 0x005 (rows of block 5) is held behind it, taken before the row 31
+  // that ends the burst (order 0), with row 0 of tile 2 block 5 that follows that row at once
+  // (order 1), or right after row 0 (order 2).
+  task automatic load_behind_hold(int order);
+    longint closing_edge;
+    longint write_edge;
+    longint transfer_edge;
+    int planned;
+
+    flowing_burst(0, 0, 0, 30, 0);
+    idle(1);
+    op_send(0, 0, LOAD_ROWS, 9'h039, '0);
+    if (order == 0) begin
+      idle(4);
+      op_send(1, 1, LOAD_ROWS, 9'h005, operands(0, 0));
+      transfer_edge = edge_count;
+      idle(4);
+    end
+    else begin
+      idle(9);
+    end
+    wr_send(0, 31, 0, row_content(0, 0, 31));
+    closing_edge = edge_count;
+    if (order == 1) begin
+      fork
+        begin
+          op_send(1, 1, LOAD_ROWS, 9'h005, operands(0, 0));
+          transfer_edge = edge_count;
+        end
+        wr_send(2, 0, 5, row_content(2, 5, 0));
+      join
+    end
+    else begin
+      wr_send(2, 0, 5, row_content(2, 5, 0));
+    end
+    write_edge = edge_count;
+    if (order == 2) begin
+      op_send(1, 1, LOAD_ROWS, 9'h005, operands(0, 0));
+      transfer_edge = edge_count;
+    end
+    planned = (order == 0) ? -5 : order;
+    $display("closing row at edge %0d, row 0 of tile 2 at %0d, held transfer at %0d", closing_edge,
+             write_edge - closing_edge, transfer_edge - closing_edge);
+    if (write_edge != closing_edge + 1 || transfer_edge != closing_edge + planned) begin
+      fail($sformatf("row 0 of tile 2 and the held transfer were taken at %0d and %0d, not at 1 and %0d",
+                     write_edge - closing_edge, transfer_edge - closing_edge, planned));
+    end
+
+    if (order == 0) begin
+      fork
+        write_burst(2, 5, 1, 31);
+        write_port_shut_for_hold(closing_edge + 2, closing_edge,
+                                 "load 0x005 of the held early swap, accepted before row 0 of tile 2, has not started");
+      join
+    end
+    else begin
+      write_burst(2, 5, 1, 31);
+    end
+  endtask
+
+  task automatic test_west_holds();
+    int earlier;
+
+    held_break_case();
+
+    $display("writing blocks 5 and 9");
+    write_blocks(5, 5);
+    write_blocks(9, 9);
+    idle(30);
+
+    $display("write right behind the closing row, with a load held by an early swap");
+    load_behind_hold(0);
+    earlier = failures;
+    swap_and_check(0);
+    if (failures != earlier) begin
+      fail("load 0x005 of the held early swap did not read tile 2 block 5 as it was before row 0");
+    end
+
+    $display("held transfer taken with row 0 of tile 2");
+    load_behind_hold(1);
+    swap_and_check(0);
+
+    $display("held transfer taken after row 0 of tile 2");
+    load_behind_hold(2);
+    swap_and_check(0);
+
+    apb_read_check(ADDR_ERRORS, 32'(model.errors), 0);
+    apb_read_check(ADDR_STREAM_COUNT, model.stream_count, 0);
+    apb_read_check(ADDR_WRITE_COUNT, model.write_count, 0);
+  endtask
+
   task automatic test_core_reset();
     int waited;
     $display("writing blocks 0..3");
@@ -1963,6 +2153,7 @@ module twa_top_tb;
       "order_breaks": test_order_breaks();
       "groups": test_groups();
       "holds": test_holds();
+      "west_holds": test_west_holds();
       "core_reset": test_core_reset();
       "apb": test_apb();
       "apb_reset": test_apb_reset();
