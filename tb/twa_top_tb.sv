@@ -1581,6 +1581,12 @@ module twa_top_tb;
   endtask
 
   task automatic test_west_holds();
+    string step [3] = '{"write right behind the closing row, with a load held by an early swap",
+                        "held transfer taken with row 0 of tile 2",
+                        "held transfer taken after row 0 of tile 2"};
+    string wrong [3] = '{"load 0x005 of the held early swap did not read tile 2 block 5 as it was before row 0",
+                         "load 0x005 taken with row 0 of tile 2 did not read the burst that row 0 opened",
+                         "load 0x005 taken after row 0 of tile 2 did not read the burst that row 0 opened"};
     int earlier;
 
     held_break_case();
@@ -1590,21 +1596,16 @@ module twa_top_tb;
     write_blocks(9, 9);
     idle(30);
 
-    $display("write right behind the closing row, with a load held by an early swap");
-    load_behind_hold(0);
-    earlier = failures;
-    swap_and_check(0);
-    if (failures != earlier) begin
-      fail("load 0x005 of the held early swap did not read tile 2 block 5 as it was before row 0");
+    // the held transfer before the closing row, with row 0 of tile 2, and after it
+    for (int order = 0; order < 3; order++) begin
+      $display("%s", step[order]);
+      load_behind_hold(order);
+      earlier = failures;
+      swap_and_check(0);
+      if (failures != earlier) begin
+        fail(wrong[order]);
+      end
     end
-
-    $display("held transfer taken with row 0 of tile 2");
-    load_behind_hold(1);
-    swap_and_check(0);
-
-    $display("held transfer taken after row 0 of tile 2");
-    load_behind_hold(2);
-    swap_and_check(0);
 
     apb_read_check(ADDR_ERRORS, 32'(model.errors), 0);
     apb_read_check(ADDR_STREAM_COUNT, model.stream_count, 0);
