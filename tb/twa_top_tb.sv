@@ -1580,6 +1580,18 @@ module twa_top_tb;
     end
   endtask
 
+  // Sign-off takes at most 12 runs, so the holds run goes on with these cases after a core reset.
+  task automatic west_holds_after_reset();
+    drain();
+    idle(30);
+    $display("core reset before the west band cases");
+    core_reset_acting(5);
+    while (op_ready !== 1'b1 || wr_ready !== 1'b1) begin
+      @(negedge clk);
+    end
+    test_west_holds();
+  endtask
+
   task automatic test_west_holds();
     string step [3] = '{"write right behind the closing row, with a load held by an early swap",
                         "held transfer taken with row 0 of tile 2",
@@ -2153,7 +2165,10 @@ module twa_top_tb;
       "bursts": test_bursts();
       "order_breaks": test_order_breaks();
       "groups": test_groups();
-      "holds": test_holds();
+      "holds": begin
+        test_holds();
+        west_holds_after_reset();
+      end
       "west_holds": test_west_holds();
       "core_reset": test_core_reset();
       "apb": test_apb();
