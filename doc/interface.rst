@@ -502,7 +502,7 @@ order is free.
        the west band until its tile's write engine is idle, and then starts a new burst at its own
        row. ``wr_ready`` is 0 during the hold from the second cycle after the acceptance, and a
        write accepted at the end of the first cycle waits behind the held one.
-     - ``bursts``, ``order_breaks``
+     - ``bursts``, ``order_breaks``, ``holds``
    * - Row 0 to a tile whose burst is open
      - An order break. The new burst starts at row 0 and is full, so it writes final column scales
        if its rows then arrive in order.
