@@ -118,7 +118,10 @@ set route_top_layer M7
 
 # Routed repair
 # Sign-off times one corner a session, and reads hold up to 8 ps worse and
-# setup up to 10 ps better than the flow's two-corner session.
+# setup up to 10 ps better than the flow's two-corner session. A 15 ps hold
+# aim once left 2,064 hold buffers to the routed repair, whose routes pushed
+# a west operand clock net 23.7 ps late and took the worst hold from 11.0 to
+# 3.7 ps, so the aim stays at 10 ps.
 set eco_rounds 3
 set eco_setup_margin 5
-set eco_hold_margin 15
+set eco_hold_margin 10
