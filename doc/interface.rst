@@ -366,11 +366,11 @@ APB registers
 =============
 
 The slave is APB3 with byte addresses and word access. Registers in the ``pclk`` domain complete
-with no wait state, except just after the ``presetn`` release. An access to a core register crosses to ``clk`` through a request and
-acknowledge handshake, and ``apb_pready`` rises when the acknowledge returns. A core-register
-write takes effect in the core before its ``apb_pready``, so a following read sees it.
-``apb_pready`` falls at the third rising edge of ``pclk`` that samples ``presetn`` low and stays 0
-until an access after the release.
+with no wait state, except just after the ``presetn`` release. An access to a core register
+crosses to ``clk`` through a request and acknowledge handshake, and ``apb_pready`` rises when the
+acknowledge returns. A core-register write takes effect in the core before its ``apb_pready``, so
+a following read sees it. ``apb_pready`` falls at the third rising edge of ``pclk`` that samples
+``presetn`` low and stays 0 until an access after the release.
 
 .. list-table:: Register map
    :header-rows: 1
