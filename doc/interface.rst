@@ -253,17 +253,17 @@ goes to tile t.
 Loads
 -----
 
-A load is outstanding from its acceptance until it has filled every tile. At most one load
-executes and one waits. A load starts only when no tile has an open burst and every tile's write
-engine is idle. A load that waits behind an executing load starts T_FILL + 1 cycles after that
-load started, once no burst is open and every write engine is idle. Its duration and the point at which the shadow blocks are complete are given in
-*Malegaon-TWA specification*, section Loads.
+A load is outstanding from its acceptance until it has filled every tile. At most one load executes
+and one waits. A load starts only when no tile has an open burst and every tile's write engine is
+idle. A load that waits behind an executing load starts T_FILL + 1 cycles after that load started,
+once no burst is open and every write engine is idle. Its duration and the point at which the shadow
+blocks are complete are given in *Malegaon-TWA specification*, section Loads.
 
 ``op_loaded`` is 1 when no load is outstanding and the shadow blocks hold a completed load that has
 not been swapped in. It falls in the cycle after a swap or a load is accepted, and it is 0 after a
-core reset. It stays 0 while a transfer is held by an early swap. When it rises, a swap accepted from then on reaches every tile after that tile's
-shadow blocks are complete. It rises no more than two cycles after the earliest edge at which that
-holds.
+core reset. It stays 0 while a transfer is held by an early swap. When it rises, a swap accepted
+from then on reaches every tile after that tile's shadow blocks are complete. It rises no more than
+two cycles after the earliest edge at which that holds.
 
 Swaps
 -----
