@@ -54,8 +54,11 @@ estimate_parasitics -global_routing
 time_ports $::env(SDC)
 report_slack global_route $timing_corners
 
-# Repair hold, setup and hold again on the routes, and route the changes
+# Repair limits, hold, setup and hold again on the routes, and route the changes
 global_route -start_incremental
+if {[info exists route_limit_repair] && $route_limit_repair} {
+  repair_limits $max_utilization
+}
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 repair_timing -setup -setup_margin [dict get $setup_margins grt] -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization

@@ -110,6 +110,10 @@ set gates_beside_roots 1
 set hold_margin 20
 
 # Routing
+# The scan enable's tree and the other limits are repaired again on the global
+# routes: on route-16 the enable's slew grew from 132 ps after the tree to
+# 286 ps on global routes and 324 ps in sign-off, over the 320 ps limit.
+set route_limit_repair 1
 # The spine is crowded where it meets the tiles' pins: global routes that
 # filled every track left over 20,000 violations to the detailed router.
 set route_layer_adjustment 0.25
