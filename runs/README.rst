@@ -4,8 +4,8 @@ Runs
 One row a run that decided something. Timing is setup at SS with 5% OCV and 25 ps of uncertainty;
 before the clock tree it uses ideal clocks, so hold, overflow and DRC are not measured yet (n/m).
 Each record named in the last column gives the paths, the diagnosis and the fix.
-``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` (runs signoff-tile-15 and
-signoff-top-15) and holds the figures that later sign-off runs of each level are compared with.
+``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` (runs signoff-tile-17 and
+signoff-top-17) and holds the figures that later sign-off runs of each level are compared with.
 
 .. list-table::
    :header-rows: 1
@@ -740,3 +740,85 @@ signoff-top-15) and holds the figures that later sign-off runs of each level are
      - n/m
      - all 26 parts passed in 1,695 s with the long clock nets double spaced (commit f18b517)
      - `route-15.rst <route-15.rst>`_
+   * - route-16a
+     - 8883114 (make route, clone)
+     - top
+     - routed, first layout of the repaired west band
+     - +17.7 (flow, routed repair)
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - routed repair aiming at 15 ps of hold inserted 2,064 hold buffers and lengthened an operand
+       clock branch by 23.7 ps; flat timing -5.8 ps of hold at FF; margins +28.0, -5.8, -1.1 at
+       tree, global route, extraction
+     - `route-16.rst <route-16.rst>`_
+   * - route-16b
+     - 8883114 with a 10 ps hold aim (commit ba6d70b)
+     - top
+     - routed repair again, from route-16a
+     - +10.9 (flow)
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 338 hold buffers; flat timing +10.9 ps at SS and +1.1 ps of hold at FF
+     - `route-16.rst <route-16.rst>`_
+   * - route-16c
+     - ba6d70b with flip-flop outputs buffered before each repair (work tree)
+     - top
+     - routed, from route-16a's placement
+     - +10.9 (flow)
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - no long flip-flop output before the repairs, layout unchanged; not kept
+     - `route-16.rst <route-16.rst>`_
+   * - route-16
+     - ba6d70b (make signoff, clean clone)
+     - both
+     - tile sign-off; top sign-off stopped after 70 minutes
+     - tile +31.3, top +10.9 (flow)
+     - 0
+     - tile +16.2, top +10.3 (FF, flow)
+     - 0
+     - 0
+     - tile SIGNOFF PASS; top failed the scan enable's slew (323.6 ps at a clock gate's SE pin,
+       320 allowed) and the port skew (38.4 ps, 37.05 allowed); margins +61.3, +28.0, -5.8, -1.1
+     - `route-16.rst <route-16.rst>`_
+   * - route-16d
+     - ba6d70b with limits repaired on global routes (work tree; commit 6132f96)
+     - top
+     - routed, from route-16's tree
+     - +4.0 (flow)
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 0
+     - enable's slew 187.3 ps on global routes; sign-off electrical and slack pass (+15.8, +12.4);
+       margins -3.3 on global routes, +16.7 after extraction
+     - `route-16.rst <route-16.rst>`_
+   * - ci-16
+     - 6132f96
+     - both
+     - make ci, clean clone, empty HOME
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - all 26 parts passed in 1,903 s, at low priority beside route-17's layout and sign-off runs
+     - `route-17.rst <route-17.rst>`_
+   * - route-17
+     - 6132f96 (make signoff, clean clone)
+     - both
+     - whole sign-off runs of both levels, recorded
+     - tile +31.3, top +15.8 (sign-off)
+     - 0
+     - tile +16.2, top +12.4 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS at both levels (tile 28 items, top 29); margins missed at the top's tree (+28.0)
+       and global routes (-3.3); flat timing +4.0 / +2.2; top RC correlation 19.00% missed
+     - `route-17.rst <route-17.rst>`_

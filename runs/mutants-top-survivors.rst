@@ -14,7 +14,14 @@ Run                       All mutants     Control         Time      Survivors
 mut-top-2 (347ca7e)       28 of 30        15 of 20        1,399 s   3, 21; 90, 96, 99, 110, 111
 51449ec, before           28 of 30        15 of 20        1,955 s   2, 9; 90, 96, 99, 112, 113
 51449ec, after            28 of 30        16 of 20        1,872 s   2, 9; 90, 96, 99, 112
+signoff-top-17 (6132f96)  28 of 30        16 of 20        3,788 s   2, 9; 90, 96, 99, 113
 ========================  ==============  ==============  ========  ===========================
+
+The west band's repair (commit 5895c61) changed the draw. In signoff-top-16 and signoff-top-17 the
+operand gate of tile 3 always enabled, mutant 112 before, is mutant 113, and the ``stage_valid``
+change, mutant 113 before, is mutant 114, which the tool proved equivalent. Mutant 112 is now
+another change, also proved equivalent, and mutant 9 is the same term at line 693. Control mutant
+108 holds the repair's new bit, ``w_behind_held``, at 1, and the holds run catches it.
 
 The second run on 51449ec came after the proof and the records below were written, and read the
 same inputs as the first (no RTL, bench, model or test list changed). Its only difference is
@@ -39,7 +46,7 @@ Mutant    Draw     Change                                      Outcome
 2         all      test-enable pin of ``u_gate_late`` in       open, argued below
                    ``u_tile_5.u_wbuf`` inverted
 9         all      skid term of ``skid_next_valid`` stuck at   open, argued below, no
-                   1 (``rtl/twa_west.sv`` line 682)            answer from the
+                   1 (``rtl/twa_west.sv`` line 693)            answer from the
                                                                equivalence checker
 90        control  bit 28 of the stream counter stuck at 0     open, needs 2\ :sup:`28`
                    at the upper adder's input                  transfers
@@ -48,11 +55,12 @@ Mutant    Draw     Change                                      Outcome
 99        control  reset term lost from the spine's stage-3    open, shows only in
                    operand gate                                ``res_data`` while
                                                                ``res_valid`` is 0
-112       control  operand gate of tile 3 always enabled       open, argued below
+112, 113  control  operand gate of tile 3 always enabled       open, argued below
                    (``core_reset`` term stuck at 1)
-113       control  lane 0 of tile 0 loses the reset of         argued below, proved by
-                   ``stage_valid``                             the tool in the second run,
-                                                               no answer from the
+113, 114  control  lane 0 of tile 0 loses the reset of         argued below, proved by
+                   ``stage_valid``                             the tool in the second run
+                                                               and in signoff-top-17, no
+                                                               answer from the
                                                                equivalence checker
 ========  =======  ==========================================  ==========================
 
@@ -70,6 +78,12 @@ west band, made with an open model checker from a start of zeros with ``scan_en`
 reset stages free, held, and refuted a copy with the term stuck at 0. It is not kept in the
 project. The team's equivalence checker gave no answer on the same question (see `Proofs with
 the equivalence checker`_), so the mutant stays open.
+
+The argument below and the property check were made on the west band before its repair. The
+repair (commit 5895c61) lets ``skid_next_valid`` also choose how the write kept in the input
+register is held, so the mutated term now reaches a second hold term, and neither the argument
+nor the property check was made again for it. The mutant survived signoff-top-17, and it stays
+open.
 
 The check took 595 s, and the refutation 4 s (a counterexample at step 7). The mutated term can only matter in a cycle with ``wr_ready`` at 0
 and the skid entry empty or issuing. The port closes for a held order break on ``drain_next`` of
@@ -177,7 +191,7 @@ Mutant 99
   only until the first result, while ``res_valid`` is 0. The specification leaves ``res_data``
   undefined then, so no check against the model can see it.
 
-Mutant 112
+Mutant 112, now 113
   Tile 3's operand register loads in every cycle instead of only behind ``op_stream``. The lanes'
   first stage loads only in a cycle with the stream register at 1, which is set at the same edge
   as the operand register, so every transfer still meets its own operands. What the lanes take
@@ -186,7 +200,7 @@ Mutant 112
   band load in every reset cycle, about 24 stages in all, so the difference leaves them long
   before the 88-cycle reset ends. Until then it can show in ``res_data`` while ``res_valid`` is 0.
 
-Mutant 113
+Mutant 113, now 114
   ``stage_valid`` of lane 0 in tile 0 then shifts in the tile's stream register during a reset
   instead of clearing. The stream register clears at the first reset edge, so ``stage_valid`` is
   0 after 9 reset cycles, and during the reset every stage loads and the tile's ``res_valid`` is
