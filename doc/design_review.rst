@@ -7,11 +7,16 @@ recomputing its budgets. Findings R1 to R10 come from that review and C1 to C4 f
 of the corrected plan. Every finding below was fixed in the design or in its documents, and no
 requirement was eased. The table gives each failing case, its severity, the fix and what covers
 it, either a bench case by its name in the design's test list or a check or sign-off item with the
-run that made it. The project's checks ran on the final layout, run route-14. Stage margins, scan
-shift, flat timing, the SLVT share, equivalence, the routed-stage gate and the regression passed
-there. The top missed its RC correlation and the 60 ps aim for its routed register spread, and
-neither bears on a finding below. Both sign-off runs on route-14 passed, signoff-tile-14 for the
-tile and signoff-top-14 for the top, whose item ``bench`` passed every top bench run. Where no case runs the failing case, the table says so.
+run that made it. The project's checks ran on run route-14, the layout of release 1.1. Stage
+margins, scan shift, flat timing, the SLVT share, equivalence, the routed-stage gate and the
+regression passed there. The top missed its RC correlation and the 60 ps aim for its routed
+register spread, and neither bears on a finding below. Both sign-off runs on route-14 passed,
+signoff-tile-14 for the tile and signoff-top-14 for the top, whose item ``bench`` passed every top
+bench run. After the west band's repair (commit 5895c61) the checks ran again on run route-17,
+where scan shift, flat timing, the SLVT share, equivalence, the routed-stage gate and the
+regression passed, the top missed two stage margins and its RC correlation, and both sign-off
+runs, signoff-tile-17 and signoff-top-17, passed. Where no case runs the failing case, the table
+says so.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -183,7 +188,9 @@ tile and signoff-top-14 for the top, whose item ``bench`` passed every top bench
        write engine is idle.
      - ``bursts`` (breaks after rows 0 and 8 in one tile, each held with ``wr_ready`` low),
        ``order_breaks`` (breaks back to back, behind a held break and while a load waits, a row 0
-       right behind a closing row 31, which fills both queue entries, and every row read back).
+       right behind a closing row 31, which fills both queue entries, and every row read back),
+       ``holds`` (a second break right behind a held one, with ``wr_ready`` low until the second
+       leaves the west band).
        No case runs the failing case itself. None sends three burst starts to one tile within
        eight cycles, which would overflow the queue's two entries of eight words without the
        hold. The tile bench holds every break itself.

@@ -509,6 +509,13 @@ there (SIGNOFF PASS in signoff-tile-14 and signoff-top-14, both recorded) and in
 of both levels. The notes at commit d8242b2 give release 1.0's values. The items below are open,
 and the figures they name are estimates until they are closed.
 
+* Release 1.1's west band has two faults at the write port, which commit 5895c61 repairs and
+  which no release carries yet. *Malegaon-TWA ports and registers* describes the repaired design.
+  In release 1.1, ``wr_ready`` can be 1 for one cycle while a second order-breaking write to a busy
+  tile is held, and the write accepted then waits behind it, so no write is lost and the order
+  holds. A write accepted while an early swap holds a transfer that carries a load can take effect
+  before that load, which then reads the new rows. To avoid the second, swap only while
+  ``op_loaded`` is 1, as Throughput in that document advises.
 * The SRAMs are the kit's ``fakeram`` macros. Their only timing view is typical, so every path
   through them carries a 10% derate at every corner and every timing figure that rests on them is
   an estimate. They are empty cells in the GDS, and their power is only what their views and the
