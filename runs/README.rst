@@ -822,3 +822,26 @@ signoff-top-17) and holds the figures that later sign-off runs of each level are
      - SIGNOFF PASS at both levels (tile 28 items, top 29); margins missed at the top's tree (+28.0)
        and global routes (-3.3); flat timing +4.0 / +2.2; top RC correlation 19.00% missed
      - `route-17.rst <route-17.rst>`_
+   * - ci-17
+     - 99efd93
+     - both
+     - make ci, clean clone, empty HOME
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - all 26 parts passed in 2,102 s, at low priority beside route-17's release runs and hand-off
+     - `route-17.rst <route-17.rst>`_
+   * - route-17-release
+     - 6132f96 (route-17's checkout)
+     - both
+     - release runs and make handoff
+     - tile +31.3, top +15.8 (sign-off)
+     - 0
+     - tile +16.2, top +12.4 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS with the release bars (tile 29 items, top 30), figures equal to the record; 26
+       hand-off views, read back +4.0 ps setup SS and +12.7 ps hold FF at the top
+     - `signoff-top-17-release.txt <signoff-top-17-release.txt>`_

@@ -107,10 +107,20 @@ DRC violations (584 windows)      0               0
 correlation fail. The mutant survivors are 2, 9, 90, 96, 99 and 113, the draw having changed with
 the RTL (``mutants-top-survivors.rst``).
 
+Hand-off and release runs
+-------------------------
+
+``make handoff`` on route-17's databases wrote all 26 views and read every port's times back
+unchanged. Read back with the netlist and SPEF, the top gives +4.0 ps of setup at SS and +12.7 ps
+of hold at FF, and the tile +24.1 ps and +16.1 ps. The tile's release run (``signoff run
+signoff/twa_tile.toml --release`` in the same checkout) passed with 29 items, its figures equal to
+the record. The top's release run passed with 30 items in 69 minutes, its figures equal to the
+record as well (``runs/signoff-top-17-release.txt``).
+
 Not checked
 -----------
 
-The floorplan check and ``make handoff`` were not run on route-17, and no release run was made.
-CI run ci-16, a clean clone of commit 6132f96 with an empty ``HOME``, passed all 26 parts in
-1,903 s, the floorplan check among them. The top's DRC covers the deck's sample of 584 of 2,920
-windows.
+The floorplan check was not run on route-17 itself. CI runs ci-16 (commit 6132f96) and ci-17
+(commit 99efd93, the records), clean clones with an empty ``HOME``, passed all 26 parts in 1,903 s
+and 2,102 s, the floorplan check among them. The top's DRC covers the deck's sample of 584 of
+2,920 windows. The integration notes were not brought to route-17, so no release was declared.
