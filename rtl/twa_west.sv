@@ -695,10 +695,9 @@ module twa_west
   assign skid_next_tile = wr_ready ? w_tile : skid_tile;
   assign input_stays = !wr_ready & w_valid & !w_issue;
 
-  // A write kept behind a skid entry that issues next leaves one cycle later, and finds its
-  // tile busy if the skid entry goes to the same tile.
-  assign input_busy = skid_next_valid ? ((drain_next[w_tile] > 5'd1) | (skid_next_tile == w_tile))
-                                      : (drain_next[w_tile] != 5'd0);
+  // A write kept in the input register is held while its tile is busy in the next cycle,
+  // and behind a skid entry that goes to the same tile.
+  assign input_busy = (drain_next[w_tile] != 5'd0) | (skid_next_valid & (skid_next_tile == w_tile));
 
   assign held_next = (skid_next_valid & skid_next_break & (drain_next[skid_next_tile] != 5'd0))
                    | (input_stays & w_break & input_busy);
