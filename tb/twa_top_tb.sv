@@ -1494,7 +1494,6 @@ module twa_top_tb;
     join
     order_error_check("two held order breaks");
 
-    // rows as written, through the loads whose lanes all fall on written rows
     for (int row = 0; row < 32; row++) begin
       written[row] = row <= 5 || row == 10 || row == 20 || row >= 25;
     end
@@ -1503,6 +1502,11 @@ module twa_top_tb;
         write_burst(tile, 3, 0, 31);
       end
     end
+    written_rows_check(3, written);
+  endtask
+
+  // rows as written, through the loads whose lanes all fall on written rows
+  task automatic written_rows_check(int blk, bit written [32]);
     for (int group = 0; group < row_groups(); group++) begin
       bit whole;
       whole = 1;
@@ -1512,7 +1516,7 @@ module twa_top_tb;
         end
       end
       if (whole) begin
-        load_and_swap(LOAD_ROWS, {5'(group), 4'(3)});
+        load_and_swap(LOAD_ROWS, {5'(group), 4'(blk)});
         stream_batch(2, 0, 0);
       end
     end
