@@ -1523,6 +1523,73 @@ module twa_top_tb;
     drain();
   endtask
 
+  // Order breaks to tiles 4 and 0 are taken at consecutive edges, each behind a row 0 of its
+  // own tile. Tile 0's row 0 left the band an edge after tile 4's, so its break is held one
+  // cycle longer than tile 4's, and the port must stay shut until it has left as well.
+  task automatic two_tile_breaks_case();
+    int tiles [2] = '{4, 0};
+    longint origin;
+    longint first_break_edge;
+    longint last_shut_edge;
+    longint reopen_edge;
+    bit written [32];
+
+    // Write block 7 whole first, so that rows 1 to 4, which the breaks skip, are known and the
+    // break rows can be read back at every lane count.
+    write_blocks(7, 7);
+    idle(WR_DRAIN + 6);
+
+    // offer row 0 and row 5 of each tile back to back
+    $display("order breaks to tiles 4 and 0 in consecutive cycles, block 7");
+    wr_send(4, 0, 7, row_content(4, 7, 0));
+    origin = edge_count;
+    wr_send(0, 0, 7, row_content(0, 7, 0));
+    wr_send(4, 5, 7, row_content(4, 7, 5));
+    first_break_edge = edge_count;
+    wr_send(0, 5, 7, row_content(0, 7, 5));
+    $display("first write at edge %0d, row 5 of tile 0 taken at edge %0d", origin, edge_count);
+    if (edge_count != origin + 3) begin
+      fail($sformatf("the four writes were taken by edge %0d, not at edges 0 to 3", edge_count - origin));
+    end
+
+    // Each row 0 leaves the band at the edge after its acceptance and keeps its tile busy for
+    // WR_DRAIN edges, so the break to tile 0 leaves at edge 2 + WR_DRAIN and not before.
+    last_shut_edge = origin + 1 + WR_DRAIN;
+    fork
+      begin
+        for (int row = 6; row <= 8; row++) begin
+          foreach (tiles[i]) begin
+            wr_send(tiles[i], row, 7, row_content(tiles[i], 7, row));
+            if (row == 6 && i == 0) begin
+              reopen_edge = edge_count;
+            end
+          end
+        end
+      end
+      write_port_shut(first_break_edge + 2, last_shut_edge, origin,
+                      "the order break to tile 0 row 5 is held");
+    join
+
+    // check that the port opened as the second break left
+    $display("row 6 of tile 4 taken at edge %0d (%0d from the first write)", reopen_edge,
+             reopen_edge - origin);
+    if (reopen_edge != last_shut_edge + 1) begin
+      fail($sformatf("row 6 of tile 4 was taken at edge %0d, not at edge %0d where the break to tile 0 leaves",
+                     reopen_edge - origin, last_shut_edge + 1 - origin));
+    end
+
+    // close both bursts and check the errors
+    write_burst(4, 7, 9, 31);
+    write_burst(0, 7, 9, 31);
+    order_error_check("order breaks to two tiles");
+
+    // read back every row, rows 1 to 4 with the breaks' NaN marks
+    for (int row = 0; row < 32; row++) begin
+      written[row] = 1;
+    end
+    written_rows_check(7, written);
+  endtask
+
   // Rows 0 to 30 of tile 0 block 0 keep a burst open while load 0x039 waits. A transfer with
   // an early swap and load 0x005 (rows of block 5) is held behind it, taken before the row 31
   // that ends the burst (order 0), with row 0 of tile 2 block 5 that follows that row at once
@@ -1605,6 +1672,7 @@ module twa_top_tb;
                          "load 0x005 taken after row 0 of tile 2 did not read the burst that row 0 opened"};
     int earlier;
 
+    two_tile_breaks_case();
     held_break_case();
 
     $display("writing blocks 5 and 9");
