@@ -835,10 +835,13 @@ The top bench's runs cover these cases:
 * ``holds`` covers unloaded swaps after reset and stale buffers swapped back in (NaN results,
   ``ERR_UNLOADED_SWAP``), an early swap behind a column load (the hold, the late results and
   ``ERR_EARLY_SWAP``), a load asked for between rows 15 and 16 of a burst (checked after the
-  burst), and a load that replaces a waiting one. After a core reset it writes two order breaks
-  in a row, with ``wr_ready`` held at 0 until the second leaves the west band, and a write right
-  behind the row that ends the last burst while an early swap with a load is held, which must
-  wait for that load. A held transfer taken with the write or after it must not hold the write.
+  burst), and a load that replaces a waiting one. After a core reset it writes order breaks to
+  tiles 4 and 0 at consecutive edges, each behind a row 0 of its own tile, and ``wr_ready`` must
+  stay 0 until the break to tile 0, whose tile goes idle a cycle later, leaves the west band. It
+  then writes two order breaks in a row to one tile, with ``wr_ready`` held at 0 until the second
+  leaves the west band, and a write right behind the row that ends the last burst while an early
+  swap with a load is held, which must wait for that load. A held transfer taken with the write
+  or after it must not hold the write.
 * ``core_reset`` applies ``rst_n`` alone in mid-traffic with a load outstanding, right after row 0
   of a burst, at row 10, and with a closing row and a held order break in flight, each with a
   transfer in the first cycle that ``op_ready`` or ``wr_ready`` is high after it. It ends with a
