@@ -14,6 +14,10 @@ layout = laypnr -threads $(THREADS) -exit $(1)
 ROUTED_REPAIR := $(abspath tools/routed_repair.tcl)
 export ROUTED_REPAIR
 
+# Net layer ranges, sourced by the global routing stage
+NET_LAYERS := $(abspath tools/net_layers.tcl)
+export NET_LAYERS
+
 # Repair aims, sourced wherever a stage reads the constraints
 REPAIR_AIM := $(abspath tools/repair_aim.tcl)
 export REPAIR_AIM
