@@ -127,7 +127,7 @@ $(BUILD)/%/cts.odb: $(BUILD)/%/place.odb $(COMMON) $(FLOW_DIR)/stages/cts.tcl $(
 	@grep -E '^(tree|cts):' $(BUILD)/$*/cts.log
 
 $(BUILD)/%/grt.odb: $(BUILD)/%/cts.odb $(COMMON) $(FLOW_DIR)/stages/grt.tcl $(FLOW_DIR)/%/clock.tcl \
-  $(FLOW_DIR)/%/setup.tcl
+  $(FLOW_DIR)/%/setup.tcl $(NET_LAYERS)
 	$(call run_stage,$*,$(SDC_$*),grt)
 	@grep -E '^(global_route|grt):' $(BUILD)/$*/grt.log
 

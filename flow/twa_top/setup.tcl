@@ -30,8 +30,6 @@ set control_width 80.0
 set control_height 40.0
 set signal_layers M2-M7
 set clock_layers M4-M7
-set clock_spacing_layers M4:M7
-set clock_spacing_length 40
 set scan_enable_port scan_en
 # Reset and scan-enable nets whose slew each stage reports, with the aim
 # that leaves a fifth of the cells' 320 ps limit to the routes
@@ -114,6 +112,21 @@ set hold_margin 20
 # routes: on route-16 the enable's slew grew from 132 ps after the tree to
 # 286 ps on global routes and 324 ps in sign-off, over the 320 ps limit.
 set route_limit_repair 1
+# Clock nets of 40 um or more keep to the clock layers on both routers. They
+# get no wider spacing: estimates on global routes price every wire at the
+# normal spacing, so with double spacing the west band's write registers read
+# 39 ps after the mean on global routes and 19 ps extracted, and the hold
+# buffers bought for the difference left -12.7 ps of setup after extraction.
+set long_clock_layers M4-M7
+set long_clock_length 40
+# A second round of repair on the global routes times the first round's new
+# cells on their own routes, and a last pass takes out the hold buffers that
+# their routes made needless.
+set route_repair_rounds 2
+# Hold is repaired to 10 ps on global routes, as after routing: with 20 ps the
+# write inputs, whose registers stand 33 ps after the mean, ended at -3.4 ps
+# of setup there, and at +4.8 ps with 10 ps.
+set route_hold_margin 10
 # The spine is crowded where it meets the tiles' pins: global routes that
 # filled every track left over 20,000 violations to the detailed router.
 set route_layer_adjustment 0.25
