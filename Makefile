@@ -138,7 +138,7 @@ $(BUILD)/%/route.odb: $(BUILD)/%/grt.odb $(COMMON) $(FLOW_DIR)/stages/route.tcl 
 
 # Repair of the last misses on the routed database
 $(BUILD)/%/eco.odb: $(BUILD)/%/route.odb $(COMMON) $(FLOW_DIR)/stages/eco.tcl $(ROUTED_REPAIR) \
-  $(FLOW_DIR)/%/clock.tcl $(FLOW_DIR)/%/setup.tcl
+  $(FLOW_DIR)/lib/clock.tcl $(FLOW_DIR)/%/clock.tcl $(FLOW_DIR)/%/setup.tcl
 	$(call run_stage,$*,$(SDC_$*),eco)
 	@grep -E '^(eco_start|eco):' $(BUILD)/$*/eco.log
 

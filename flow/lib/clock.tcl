@@ -487,3 +487,71 @@ proc tap_higher {clock_pin late corner} {
     $best_early [$best getName]]
   return 1
 }
+
+# Upsize the inner clock buffers below gates whose registers come late
+# Only buffers that drive other buffers change: leaves that drive registers
+# keep their size, because a larger leaf loads the buffer above it. Returns
+# the count changed.
+proc upsize_late_branches {patterns late_limit buffer_cell corner} {
+  set mean [mean_clock_arrival clk $corner]
+  set size [buffer_strength $buffer_cell]
+  set buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
+      continue
+    }
+    set registers [registers_below [[$inst findITerm GCLK] getNet]]
+    set latest [tcl::mathfunc::max {*}[lmap pin $registers {clock_arrival_at $pin $corner}]]
+    if {$latest - $mean <= $late_limit} {
+      continue
+    }
+    puts [format "clock: %s registers up to %.1f ps after the mean" [$inst getName] [expr {$latest - $mean}]]
+    set queue [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $queue] > 0} {
+      set queue [lassign $queue net]
+      foreach iterm [$net getITerms] {
+        set below [$iterm getInst]
+        if {[$iterm getIoType] ne "INPUT" || ![string match BUF* [[$below getMaster] getName]]} {
+          continue
+        }
+        set output [[$below findITerm Y] getNet]
+        set inner 0
+        foreach load [$output getITerms] {
+          if {[$load getIoType] eq "INPUT" && [string match BUF* [[[$load getInst] getMaster] getName]]} {
+            set inner 1
+          }
+        }
+        if {$inner} {
+          lappend buffers [$below getName]
+          lappend queue $output
+        }
+      }
+    }
+  }
+  set count 0
+  foreach name [lsort -unique $buffers] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {[buffer_strength [[$inst getMaster] getName]] < $size} {
+      replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] $buffer_cell
+      incr count
+    }
+  }
+  return $count
+}
+
+# Drive strength of a buffer cell from its name
+proc buffer_strength {cell} {
+  if {[regexp {^BUFx(\d+)} $cell -> strength]} {
+    return $strength
+  }
+  return 0
+}

@@ -20,6 +20,25 @@ report_slack eco_start $timing_corners
 # Fillers leave no room for new buffers, so they come out first. Signals are
 # routed from M2 up, so the fillers' M1 shapes meet no new wire.
 remove_fillers
+
+# Upsize the clock branches of late port registers
+# Routed round the west band's hold buffers, the branches of its gates came
+# up to 40 ps after the mean in sign-off, which holds port registers within
+# 37 ps of it. The changed cells are legalized and routed at once.
+if {[info exists late_branch_limit]} {
+  source [file join $::env(FLOW_DIR) lib clock.tcl]
+  global_route -start_incremental
+  set upsized [upsize_late_branches $late_branch_gates $late_branch_limit $late_branch_buffer SS]
+  puts "eco: $upsized clock buffers upsized"
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+    -output_drc [report_path eco_drc.rpt]
+  extract_parasitics -for_timing -ext_model_file $rcx_rules
+  time_ports $::env(SDC)
+  report_slack eco_upsized $timing_corners
+}
+
 source $::env(ROUTED_REPAIR)
 filler_placement $fill_masters
 global_connect

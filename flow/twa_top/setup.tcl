@@ -142,3 +142,11 @@ set route_top_layer M7
 set eco_rounds 3
 set eco_setup_margin 5
 set eco_hold_margin 10
+# The inner clock buffers below west band gates whose registers stand more
+# than 25 ps after the mean get a stronger cell before the routed repair: on
+# route-18 that took the latest port register from 41.6 to 35.7 ps after the
+# mean (37 ps allowed in sign-off). Larger cells, or the leaves too, loaded
+# the buffers above them and gained nothing.
+set late_branch_gates {u_west.*}
+set late_branch_limit 25
+set late_branch_buffer BUFx12f_ASAP7_75t_L
