@@ -845,3 +845,40 @@ signoff-top-17) and holds the figures that later sign-off runs of each level are
      - SIGNOFF PASS with the release bars (tile 29 items, top 30), figures equal to the record; 26
        hand-off views, read back +4.0 ps setup SS and +12.7 ps hold FF at the top
      - `signoff-top-17-release.txt <signoff-top-17-release.txt>`_
+   * - route-18a
+     - b36000e with the flow of 7bbe8c8 (work tree)
+     - top
+     - routed, first layout of the second west band repair
+     - +4.3 (flow, routed repair)
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 0
+     - margins +75.1, +40.8, -29.4, -32.4; hold buffers timed on placement estimates until routed;
+       RC correlation 10.89%
+     - `route-18.rst <route-18.rst>`_
+   * - route-18b to 18i
+     - b36000e with trial global-route stages (work tree)
+     - top
+     - global routes and detailed routes, from route-18a's tree
+     - -69.0 to +1.2 (extraction)
+     - n/m
+     - n/m
+     - 0
+     - n/m
+     - second repair round, clock nets on M4 to M7 without double spacing, hold buffers taken out,
+       late nets on M6 and M7 (not kept), a gate balance on global routes (not kept); table in the
+       record
+     - `route-18.rst <route-18.rst>`_
+   * - route-18
+     - d0c2fb6 (make signoff, clean clone)
+     - both
+     - tile sign-off; top sign-off stopped after an hour
+     - tile +31.3 (sign-off), top +6.0 (flow)
+     - 0
+     - tile +16.2, top +10.0 (FF, flow)
+     - 0
+     - 0
+     - tile SIGNOFF PASS; top's timing session put 67 operand registers over 37.05 ps after the mean
+       (39.8 ps); margins +75.1, +40.8, +4.8, +5.8; RC correlation 12.32%
+     - `route-18.rst <route-18.rst>`_
