@@ -4,8 +4,8 @@ Runs
 One row a run that decided something. Timing is setup at SS with 5% OCV and 25 ps of uncertainty;
 before the clock tree it uses ideal clocks, so hold, overflow and DRC are not measured yet (n/m).
 Each record named in the last column gives the paths, the diagnosis and the fix.
-``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` (runs signoff-tile-17 and
-signoff-top-17) and holds the figures that later sign-off runs of each level are compared with.
+``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record`` (runs signoff-tile-19 and
+signoff-top-19) and holds the figures that later sign-off runs of each level are compared with.
 
 .. list-table::
    :header-rows: 1
@@ -882,3 +882,40 @@ signoff-top-17) and holds the figures that later sign-off runs of each level are
      - tile SIGNOFF PASS; top's timing session put 67 operand registers over 37.05 ps after the mean
        (39.8 ps); margins +75.1, +40.8, +4.8, +5.8; RC correlation 12.32%
      - `route-18.rst <route-18.rst>`_
+   * - route-19a to 19g
+     - d0c2fb6 with trial clock changes (work tree)
+     - top
+     - routed, from route-18's tree or routed database
+     - n/m
+     - n/m
+     - n/m
+     - 0
+     - 0
+     - latest port register 35.7 to 63.7 ps after the mean: gates balanced again or aimed early,
+       clock nets held to their first routes, the router's routed tree repair, upsized branches;
+       inner buffers upsized kept (commit 5d00782)
+     - `route-19.rst <route-19.rst>`_
+   * - ci-19
+     - 5d00782
+     - both
+     - make ci, clean clone, empty HOME
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - n/m
+     - all 26 parts passed in 2,110 s, at low priority beside route-19's layout and sign-off runs
+     - `route-19.rst <route-19.rst>`_
+   * - route-19
+     - 5d00782 (make signoff, clean clone)
+     - both
+     - whole sign-off runs of both levels, recorded
+     - tile +31.3, top +4.0 (sign-off)
+     - 0
+     - tile +16.2, top +9.6 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS at both levels (tile 27 items, top 29), the top's run again alone after it
+       was killed for memory; port registers within 34.6 ps of the mean; margin on global
+       routes +4.8 missed; flat timing +4.1 / +7.0; top RC correlation 12.32% missed
+     - `route-19.rst <route-19.rst>`_

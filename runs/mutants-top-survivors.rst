@@ -15,7 +15,12 @@ mut-top-2 (347ca7e)       28 of 30        15 of 20        1,399 s   3, 21; 90, 9
 51449ec, before           28 of 30        15 of 20        1,955 s   2, 9; 90, 96, 99, 112, 113
 51449ec, after            28 of 30        16 of 20        1,872 s   2, 9; 90, 96, 99, 112
 signoff-top-17 (6132f96)  28 of 30        16 of 20        3,788 s   2, 9; 90, 96, 99, 113
+signoff-top-19 (5d00782)  29 of 30        16 of 20        3,996 s   2; 90, 96, 99, 113
 ========================  ==============  ==============  ========  ===========================
+
+In signoff-top-19 the holds run catches mutant 9, the same term at line 693, with the case of order
+breaks to two tiles that came with the second west band repair (commit b36000e). The other
+survivors are the same changes as in signoff-top-17, in RTL that the repair did not touch.
 
 The west band's repair (commit 5895c61) changed the draw. In signoff-top-16 and signoff-top-17 the
 operand gate of tile 3 always enabled, mutant 112 before, is mutant 113, and the ``stage_valid``
@@ -45,9 +50,9 @@ Mutant    Draw     Change                                      Outcome
 ========  =======  ==========================================  ==========================
 2         all      test-enable pin of ``u_gate_late`` in       open, argued below
                    ``u_tile_5.u_wbuf`` inverted
-9         all      skid term of ``skid_next_valid`` stuck at   open, argued below, no
-                   1 (``rtl/twa_west.sv`` line 693)            answer from the
-                                                               equivalence checker
+9         all      skid term of ``skid_next_valid`` stuck at   caught by the holds run in
+                   1 (``rtl/twa_west.sv`` line 693)            signoff-top-19; argued
+                                                               below before that
 90        control  bit 28 of the stream counter stuck at 0     open, needs 2\ :sup:`28`
                    at the upper adder's input                  transfers
 96        control  byte enable 28 of lane 1's buffer 0 in      open, argued below
@@ -70,6 +75,11 @@ model cannot see it. Mutant 90 needs more transfers than a bench run can send.
 
 Mutant 9, argued unreachable
 ----------------------------
+
+The argument below was made on the west band before commits 5895c61 and b36000e. The band of
+commit b36000e counts a write behind a skid entry as held whenever its tile is busy in the next
+cycle, and there the mutated term shows: the holds run catches the mutant in signoff-top-19, so
+the argument no longer applies.
 
 ``skid_next_valid`` feeds only the hold terms of ``write_next``, the next value of ``wr_ready``.
 The mutant therefore behaves exactly as the RTL if ``write_next`` with the mutated term equals

@@ -4,11 +4,11 @@ Second west band repair, top global routes (route-18)
 Run route-18 is ``make signoff THREADS=6`` in a clean clone at commit d0c2fb6 with an empty build
 folder. Against route-17 it carries a second RTL change to the west band after the freeze (commit
 b36000e), the top bench case that finds its fault (commits 4d3f386 and 06f03b1) and a new
-global-route stage at the top (commits dd79893 and d0c2fb6). The tile is unchanged, and its
-sign-off run passed again. The top was synthesized again (51,013 cells), so its placement and tree
-are new. The top's sign-off run was stopped after an hour, because its timing session put 67 port
-registers more than 37 ps after the mean clock arrival. Run route-19 (``route-19.rst``) repeats the
-sign-off with the fix.
+global-route stage at the top (commits dd79893 and d0c2fb6). The tile is unchanged, and its sign-off
+run passed again. The top was synthesized again (51,013 cells in its synthesis report, 51,005 by
+sign-off's count), so its placement and tree are new. The top's sign-off run was stopped after an
+hour, because its timing session put 67 port registers more than 37 ps after the mean clock arrival.
+Run route-19 (``route-19.rst``) repeats the sign-off with the fix.
 
 West band repair
 ----------------
