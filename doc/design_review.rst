@@ -7,16 +7,14 @@ recomputing its budgets. Findings R1 to R10 come from that review and C1 to C4 f
 of the corrected plan. Every finding below was fixed in the design or in its documents, and no
 requirement was eased. The table gives each failing case, its severity, the fix and what covers
 it, either a bench case by its name in the design's test list or a check or sign-off item with the
-run that made it. The project's checks ran on run route-14, the layout of release 1.1. Stage
-margins, scan shift, flat timing, the SLVT share, equivalence, the routed-stage gate and the
-regression passed there. The top missed its RC correlation and the 60 ps aim for its routed
-register spread, and neither bears on a finding below. Both sign-off runs on route-14 passed,
-signoff-tile-14 for the tile and signoff-top-14 for the top, whose item ``bench`` passed every top
-bench run. After the west band's repair (commit 5895c61) the checks ran again on run route-17,
-where scan shift, flat timing, the SLVT share, equivalence, the routed-stage gate and the
-regression passed, the top missed two stage margins and its RC correlation, and both sign-off
-runs, signoff-tile-17 and signoff-top-17, passed. Where no case runs the failing case, the table
-says so.
+run that made it. The project's checks ran on run route-19, the layout of commit 5d00782, which
+carries both repairs of the west band's write port. Scan shift, flat timing, the SLVT share,
+equivalence, the routed-stage gate and the regression passed there, the tile met its four stage
+margins and the top three of them. The top missed its setup margin on global routes, its RC
+correlation and the 60 ps aim for its routed register spread, and none of these bears on a finding
+below. Both sign-off runs on route-19 passed, signoff-tile-19 for the tile and signoff-top-19 for
+the top, whose item ``bench`` passed every top bench run. Where no case runs the failing case, the
+table says so.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -46,8 +44,8 @@ says so.
      - medium
      - A load rides beside any transfer (``op_load``, ``op_sel``), and ``op_stream`` marks the
        transfers that carry operands.
-     - ``workload``, figure ``dots_per_lane_cycle`` (1.0 in signoff-top-14), which the top's
-       sign-off item ``goals`` holds to at least 1.0 (passed in signoff-top-14)
+     - ``workload``, figure ``dots_per_lane_cycle`` (1.0 in signoff-top-19), which the top's
+       sign-off item ``goals`` holds to at least 1.0 (passed in signoff-top-19)
    * - R3
      - A load during a burst paired new weights with old scales. A column of 1.0 (column scale
        119) whose rows 0 to 15 were rewritten with 448 at row scale 127 requantized to the
@@ -79,10 +77,10 @@ says so.
        the write path, ``rst`` elsewhere), and the core reset is stretched inside.
      - ``core_reset`` (a five-cycle ``rst_n`` pulse in mid-traffic with a column load
        outstanding, and resets right after row 0 and at row 10 of bursts), the tile bench's
-       ``reset``. The four-state check in ``make regress`` (passed on route-14) applies ``rst_n``
+       ``reset``. The four-state check in ``make regress`` (passed on route-19) applies ``rst_n``
        only at power-up, so the failing case is not run in four states. Losing the reset term of
-       the spine's stage-3 operand gate fails no case (control mutant 99 in signoff-top-10 and
-       signoff-top-14), nor
+       the spine's stage-3 operand gate fails no case (control mutant 99 in signoff-top-10,
+       signoff-top-14 and signoff-top-19), nor
        did losing that of a tile's operand gate (control mutant 110 in signoff-top-4), because
        those registers differ only while ``res_valid`` is 0.
    * - R6
@@ -92,7 +90,7 @@ says so.
      - medium
      - The load time is a function of ``op_sel`` (rows 2 reads, columns 8 or 16) that the west band
        computes.
-     - ``make regress``, which passed all 21 runs on route-14. It runs both benches at LANES = 1
+     - ``make regress``, which passed all 21 runs on route-19. It runs both benches at LANES = 1
        and 3, and ``groups`` loads column groups 5 and 10 (columns 15 to 17 and 30 to 32 at
        LANES = 3), in the tile bench with a stream in the same cycle.
    * - R7
@@ -100,7 +98,7 @@ says so.
        chain that it controls and corrupted every tile chain in shift.
      - medium
      - ``clk``, ``scan_en``, ``scan_in`` and ``scan_out`` are not registered at the tile boundary.
-     - ``make scan-shift`` on route-14, in which 8 of 8 tile chains and 76 of 76 top chains (64 of
+     - ``make scan-shift`` on route-19, in which 8 of 8 tile chains and 76 of 76 top chains (64 of
        them through the tiles) shift with ``scan_en`` held at the top's pin
    * - R8
      - By the plan's own register rules the latency came to 25 cycles against at most 24, with a
@@ -111,7 +109,7 @@ says so.
        capture registers in front of the second-level and final adders, so the count is 24.
      - ``workload``, figures ``latency_forward_cycles`` and ``latency_transposed_cycles`` (the run
        fails unless both are 24, also at LANES = 1 and 3 in ``make regress``, and both were 24 in
-       signoff-top-14), and the top's ``goals``, which passed in signoff-top-14. Every other top
+       signoff-top-19), and the top's ``goals``, which passed in signoff-top-19. Every other top
        case checks each result's latency.
    * - R9
      - A 145 x 130 um tile could not reach 62% utilization. The macros (6,320 um\ :sup:`2`), about
@@ -123,8 +121,8 @@ says so.
        720 x 370 um. The routed outlines are 151.2 x 146.88 um and 721.5 x 394.2 um.
      - ``make check-floorplan-tile`` in CI (tile utilization 48 to 64% after placement), and the
        sign-off items ``size`` and ``goals`` (die area at most 22,400 um\ :sup:`2` for the tile
-       and 287,000 um\ :sup:`2` for the top). Both passed in signoff-tile-14
-       (22,208 um\ :sup:`2`) and in signoff-top-14 (284,434 um\ :sup:`2`).
+       and 287,000 um\ :sup:`2` for the top). Both passed in signoff-tile-19
+       (22,208 um\ :sup:`2`) and in signoff-top-19 (284,434 um\ :sup:`2`).
    * - R10
      - The clock trunk was balanced at the tiles' clock pins, so tile registers lagged the spine
        registers by the tile's insertion delay. About 4,400 spine-to-tile inputs missed hold at FF
@@ -134,10 +132,10 @@ says so.
        corner, taken from the tile's views. After the tree, a tile whose registers come more than
        10 ps after the top's mean is tapped higher in the trunk, and an earlier one gets buffers in
        front of its clock pin.
-     - ``make flat-timing`` on route-14 (through the tile boundary, setup +19.5 ps at SS and hold
-       +30.9 ps at FF), ``make clock-report`` on route-14 (tile registers 15.8 ps early to 16.6 ps
-       late against the top's mean at SS), and the top's ``slack`` in signoff-top-14, which timed
-       the tiles from their views and met setup by 13.1 ps at SS and hold by 12.2 ps at FF
+     - ``make flat-timing`` on route-19 (through the tile boundary, setup +12.0 ps at SS and hold
+       +39.7 ps at FF), ``make clock-report`` on route-19 (tile registers 10.3 ps early to 8.4 ps
+       late against the top's mean at SS), and the top's ``slack`` in signoff-top-19, which timed
+       the tiles from their views and met setup by +4.0 ps at SS and hold by +9.6 ps at FF
    * - C1
      - A swap with no load outstanding was treated like an early swap. Right after ``rst_n``, with
        ``op_loaded`` low and no load outstanding, the swap waited for a load that could never be
@@ -174,10 +172,10 @@ says so.
        clocks, given from the routed trees in *Malegaon-TWA ports and registers*, section Port
        timing, for the tiles and in *Malegaon-TWA integration notes*, section Clocks, for the top.
      - Sign-off items ``clocks`` (port registers against their mean arrival) and ``slack`` (the
-       port budgets). Both passed in signoff-tile-14, with every tile port register within
-       10.8 ps of the mean at SS, and in signoff-top-14, with every top port register within
-       29.7 ps of it against 37 ps. ``make flat-timing`` on route-14 meets
-       setup by 4.6 ps at SS and hold by 8.6 ps at FF across both levels, through the tile boundary
+       port budgets). Both passed in signoff-tile-19, with every tile port register within
+       10.8 ps of the mean at SS, and in signoff-top-19, with every top port register within
+       34.6 ps of it against 37 ps. ``make flat-timing`` on route-19 meets
+       setup by 4.1 ps at SS and hold by 7.0 ps at FF across both levels, through the tile boundary
        as well (R10).
    * - C4
      - A burst restarted early needed more column-scale writes than the tile can make. A master

@@ -8,8 +8,8 @@ clock ``pclk`` at 10 ns, and has two resets. Your chip places 256 copies of it. 
 what each copy needs from the chip around it. The ports and registers are specified in
 *Malegaon-TWA ports and registers* and the design in *Malegaon-TWA specification*.
 
-Each figure names the run that made it. The layout figures come from run route-14, which built
-both levels from a clean clone at commit 0949c4a. Its tile is the tile of run route-10, rebuilt
+Each figure names the run that made it. The layout figures come from run route-19, which built
+both levels from a clean clone at commit 5d00782. Its tile is the tile of run route-10, rebuilt
 identical, because the changes since then apply to the top alone. A figure from sign-off names its
 sign-off run.
 
@@ -22,7 +22,7 @@ rows (0.27 um). The tiles stand in two rows of four about a west-east spine, and
 has no pins. The abstract obstructs M1 to M9 over the whole outline, so none of your wires may
 cross the block, and your supply reaches it from above M9.
 
-.. list-table:: Outline (route-14, final DEF)
+.. list-table:: Outline (route-19, final DEF)
    :header-rows: 1
    :widths: 50 50
 
@@ -42,7 +42,7 @@ M6, and pins on the south edge the vertical layers M5 and M7. The floorplan fixe
 span of each group of pins. Within a span the flow places the pins anew in every layout, so take
 their exact places from the release's LEF.
 
-.. list-table:: Pin placement (route-14, final DEF)
+.. list-table:: Pin placement (route-19, final DEF)
    :header-rows: 1
    :widths: 10 36 12 42
 
@@ -55,16 +55,16 @@ their exact places from the release's LEF.
        ``op_loaded``, ``wr_valid``, ``wr_tile``, ``wr_row``, ``wr_blk``, ``wr_ready`` (30 pins)
      - M4, M6
      - y = 195.0 to 199.0 um, beside the control logic at the middle of the spine (195.1 to
-       196.6 um used)
+       196.9 um used)
    * - West
      - ``op_data`` and ``wr_data`` (2,376 pins)
      - M4, M6
-     - y = 112.0 to 282.0 um (122.9 to 270.9 um used), the low halves of both buses above the
+     - y = 112.0 to 282.0 um (123.3 to 270.9 um used), the low halves of both buses above the
        control pins and the high halves below
    * - East
      - ``res_valid``, ``res_kind``, ``res_data`` (514 pins)
      - M4
-     - y = 152.0 to 242.0 um beside the spine, in bit order (170.9 to 220.1 um used)
+     - y = 152.0 to 242.0 um beside the spine, in bit order (172.2 to 221.5 um used)
    * - South
      - ``clk``
      - M5
@@ -72,12 +72,12 @@ their exact places from the release's LEF.
    * - South
      - ``pclk``, ``rst_n``, ``presetn``, ``apb_*`` (84 pins)
      - M5, M7
-     - x = 2.2 to 42.2 um, under the west band (30.0 to 42.2 um used)
+     - x = 2.2 to 42.2 um, under the west band (30.1 to 42.2 um used)
    * - South
      - ``scan_en``, ``scan_in``, ``scan_out`` (153 pins)
      - M5, M7
-     - anywhere on the edge, each top chain's pins near its ends (23.0 to 680.1 um used,
-       ``scan_en`` at x = 675.9 um)
+     - anywhere on the edge, each top chain's pins near its ends (24.7 to 680.4 um used,
+       ``scan_en`` at x = 35.0 um)
    * - Every edge
      - ``VDD``, ``VSS``
      - M9
@@ -99,7 +99,7 @@ master. The delays differ between the corners, so a fixed delay that matches one
 other unbalanced, and your clock tree to the neighbours must track the block's tree from SS to FF.
 The top treats each of its tiles in the same way.
 
-.. list-table:: Mean clock arrival from the clock pin (binding, route-14)
+.. list-table:: Mean clock arrival from the clock pin (binding, route-19)
    :header-rows: 1
    :widths: 12 10 10 68
 
@@ -108,26 +108,25 @@ The top treats each of its tiles in the same way.
      - FF
      - Register nearest the mean, at SS and at FF
    * - ``clk``
-     - 457 ps
-     - 285 ps
-     - ``u_east.g_column[2].delay[666]``, ``u_reduce.g_lane[1].left_19[2]``
+     - 464 ps
+     - 280 ps
+     - ``u_east.res_data[469]``, ``u_east.g_column[0].delay[57]``
    * - ``pclk``
-     - 55 ps
-     - 32 ps
-     - ``u_apb.scratch[2]``, ``u_apb.apb_prdata[15]``
+     - 59 ps
+     - 35 ps
+     - ``u_apb.scratch[14]``, ``u_apb.apb_prdata[6]``
 
-The delays were measured on the routed database of run route-14 in a timing session with one
+The delays were measured on the routed database of run route-19 in a timing session with one
 corner loaded, the block's functional constraints (a ``BUFx4_ASAP7_75t_R`` driving the pin) and
-parasitics extracted with the kit's rules, as the block's view stage does. With an ideal edge at
-the pin instead, route-14 reads 447 and 281 ps for ``clk`` and 43 and 27 ps for ``pclk``, so the
-driving buffer accounts for about 10 ps of the ``clk`` delay at SS and 4 ps at FF. Sign-off's own
-extraction of the same layout reads 465 and 294 ps for ``clk`` and 55 and 32 ps for ``pclk``
-(signoff-top-14), so it prices the ``clk`` tree 8 to 9 ps slower. A new clock tree changes these
-delays. The table gives release 1.1's values, which its hand-off views carry.
+parasitics extracted with the kit's rules, as the block's view stage does. Sign-off's own
+extraction of the same layout reads 478 and 294 ps for ``clk`` and 59 and 35 ps for ``pclk``
+(signoff-top-19), so it prices the ``clk`` tree 14 ps slower. A new clock tree changes these
+delays. The table gives the values of the layout that these notes describe, which its hand-off
+views carry.
 
 The mean is taken over every register of the clock in the top, and sign-off holds each port
-register within 37 ps of it at SS. With the arrivals of signoff-top-14, the farthest of the 2,944
-``clk`` port registers stands 29.7 ps from the mean at SS, and that run's clock item passed. The
+register within 37 ps of it at SS. With the arrivals of signoff-top-19, the farthest of the 2,944
+``clk`` port registers stands 34.6 ps from the mean at SS, and that run's clock item passed. The
 tiles' own registers do not count,
 because the top clocks each tile's pin early by the tile's insertion delay.
 
@@ -290,7 +289,7 @@ straps of its grid, which run north and south over the whole block. Connect your
 from above, through V9, because the drop figures below assume that each strap is fed along its
 length.
 
-.. list-table:: Supply pins (route-14, final DEF)
+.. list-table:: Supply pins (route-19, final DEF)
    :header-rows: 1
    :widths: 40 60
 
@@ -337,11 +336,11 @@ length.
 The static drop limit of 2% a rail is shared out inside the block: 0.6% in each tile from its M6
 pins and 1.4% in the top from its M9 pins (the sign-off limits of the two levels). The whole limit
 is therefore spent from the M9 pins down, and none of it is left to your grid. Any drop in your
-grid above the M9 pins adds to the block's and must come from the chip's own budget. Route-14
-leaves 0.75% (``VDD``) and 0.61% (``VSS``) of the 2% unused. The top's figure counts each tile's
+grid above the M9 pins adds to the block's and must come from the chip's own budget. Route-19
+leaves 0.78% (``VDD``) and 0.73% (``VSS``) of the 2% unused. The top's figure counts each tile's
 current at the power of the tile's own sign-off run.
 
-.. list-table:: Static IR drop, worst point a rail (route-14)
+.. list-table:: Static IR drop, worst point a rail (route-19)
    :header-rows: 1
    :widths: 28 16 18 18 20
 
@@ -354,21 +353,21 @@ current at the power of the tile's own sign-off run.
      - 0.6%
      - 0.38% (2.7 mV)
      - 0.33% (2.3 mV)
-     - signoff-tile-14
+     - signoff-tile-19
    * - Top, from its M9 pins
      - 1.4%
-     - 0.87% (6.1 mV)
-     - 1.06% (7.4 mV)
-     - signoff-top-14
+     - 0.84% (5.9 mV)
+     - 0.94% (6.6 mV)
+     - signoff-top-19
    * - Both, added
      - 2.0%
-     - 1.25%
-     - 1.39%
+     - 1.22%
+     - 1.27%
      -
 
-Sign-off reads 451 mW for the block on the workload run at TT (signoff-top-14). Of that, 88.4 mW
-is the top's own cells, and each tile counts with the 45.3 mW of its own random run at TT
-(signoff-tile-14), 32.8 mW of it in the SRAMs. These are estimates, because the SRAMs' power is
+Sign-off reads 456 mW for the block on the workload run at TT (signoff-top-19). Of that,
+93.7 mW is the top's own cells, and each tile counts with the 45.3 mW of its own random run at
+TT (signoff-tile-19), 32.8 mW of it in the SRAMs. These are estimates, because the SRAMs' power is
 only what their views and the sign-off limits state, and the activity comes from runs without
 cell delays.
 
@@ -382,7 +381,7 @@ top's own ``clk`` registers use bits 64 to 74 and its ``pclk`` registers bit 75.
 flip-flops have only an inverted output, so a chain inverts its data at every stage, and your test
 program must allow for it.
 
-.. list-table:: Scan chains (route-14, scan chain reports of both levels)
+.. list-table:: Scan chains (route-19, scan chain reports of both levels)
    :header-rows: 1
    :widths: 30 12 22 36
 
@@ -406,10 +405,11 @@ program must allow for it.
 Hold ``scan_en`` at 0 in functional mode. In shift, run every clock at 10 ns with ``scan_en`` at 1.
 The constraints hold ``scan_en`` constant in both modes, so they never time a change of it. It
 reaches every SE pin and every clock gate's test enable unregistered, through a buffer tree of its
-own. Timed against the ``clk`` trees of both levels in route-14, a change of ``scan_en`` at the
-pin must come at least 0.27 ns after a rising edge of ``clk`` at the pin and at least 2.46 ns
-before the next one at SS, the wider of the two corners. FF needs 0.20 and 1.18 ns. The tiles' SE
-pins set the second figure, and the top's own pins need 1.68 ns. Change it near the middle of
+own. Timed flat against the ``clk`` trees of both levels in route-19, on extracted wires, a change
+of ``scan_en`` at the pin must come at least 0.42 ns after a rising edge of ``clk`` at the pin and
+at least 2.30 ns before the next one at SS, the wider of the two corners. FF needs 0.27 and
+1.13 ns. The tiles' SE pins set the second figure, and the top's own SE and test-enable pins need
+1.86 ns. Change it near the middle of
 the 10 ns shift cycle, for example from the falling edge of your test clock.
 
 
@@ -463,10 +463,10 @@ Hand-off views
 SHA-256, and it fails if a view is missing or empty. Each SDC is read back in a fresh session on
 the netlist, the SPEF and the Liberty views, and the target also fails if the SDC sources a file,
 calls a procedure or gives other port times than the constraints it was written from. The worst
-slacks of these sessions are collected in ``build/handoff/slack.tsv``. On route-14 they read
-+4.6 ps of setup at SS and +14.4 ps of hold at FF for the top, against +13.1 and +12.2 ps in
-signoff-top-14, and +24.1 and +16.1 ps for the tile, against +31.3 and +16.2 ps in
-signoff-tile-14. Nothing that the target builds is committed.
+slacks of these sessions are collected in ``build/handoff/slack.tsv``. On route-19 they read
++4.1 ps of setup at SS and +10.5 ps of hold at FF for the top, against +4.0 and +9.6 ps in
+signoff-top-19, and +24.1 and +16.1 ps for the tile, against +31.3 and +16.2 ps in
+signoff-tile-19. Nothing that the target builds is committed.
 
 .. list-table:: Views of ``twa_top`` (the tile's are named alike)
    :header-rows: 1
@@ -504,28 +504,30 @@ instance. Otherwise the top's Liberty views stand for the block at each corner.
 Open items and estimates
 ========================
 
-These notes describe release 1.1 (commit 0949c4a, run route-14). Both levels pass sign-off
-there (SIGNOFF PASS in signoff-tile-14 and signoff-top-14, both recorded) and in the release runs
-of both levels. The notes at commit d8242b2 give release 1.0's values. The items below are open,
-and the figures they name are estimates until they are closed.
+These notes describe the design at commit 5d00782 (run route-19), which no release carries yet.
+Both levels pass sign-off there (SIGNOFF PASS in signoff-tile-19 and signoff-top-19, both
+recorded), and the tile's release run passed. Release 1.1 (commit 0949c4a) is the latest release,
+and the notes at that commit give its values, those at commit d8242b2 release 1.0's. The items
+below are open, and the figures they name are estimates until they are closed.
 
-* Release 1.1's west band has two faults at the write port, which commit 5895c61 repairs and
-  which no release carries yet. *Malegaon-TWA ports and registers* describes the repaired design.
-  In release 1.1, ``wr_ready`` can be 1 for one cycle while a second order-breaking write to a busy
-  tile is held, and the write accepted then waits behind it, so no write is lost and the order
-  holds. A write accepted while an early swap holds a transfer that carries a load can take effect
-  before that load, which then reads the new rows. To avoid the second, swap only while
-  ``op_loaded`` is 1, as Throughput in that document advises.
+* Releases 1.0 and 1.1 have three faults at the west band's write port, which commits 5895c61
+  and b36000e repair and the design described here carries.
+  In the earlier releases ``wr_ready`` can be 1 for one cycle while an order-breaking write to a
+  busy tile is held behind another break, to the same tile or to one that goes idle a cycle later,
+  and the write accepted then waits behind them, so no write is lost and the order holds. A write
+  accepted while an early swap holds a transfer that carries a load can take effect before that
+  load, which then reads the new rows. To avoid that with an earlier release, swap only while
+  ``op_loaded`` is 1, as Throughput in *Malegaon-TWA ports and registers* advises.
 * The SRAMs are the kit's ``fakeram`` macros. Their only timing view is typical, so every path
   through them carries a 10% derate at every corner and every timing figure that rests on them is
   an estimate. They are empty cells in the GDS, and their power is only what their views and the
   sign-off limits state (2.2 mW a 256x128 macro and 0.7 mW a 256x32 macro).
-* ``make handoff`` ran on route-14's databases, the ones that signoff-tile-14 and signoff-top-14
+* ``make handoff`` ran on route-19's databases, the ones that signoff-tile-19 and signoff-top-19
   read, where it wrote all 26 views and read every port's times back unchanged. The views are
-  not committed, so build them at commit 0949c4a as Hand-off views describes.
+  not committed, so build them at commit 5d00782 as Hand-off views describes.
 * The project's own aims are still missed on the items below, each listed in ``signoff/pending``
-  with its cause. Sign-off passes with them, and flat timing across both levels
-  meets setup and hold (+4.6 ps at SS and +8.6 ps at FF on route-14).
+  with its cause. Sign-off passes with them, and flat timing across both levels meets setup and
+  hold (+4.1 ps at SS and +7.0 ps at FF on route-19).
 
 .. list-table:: Items still open
    :header-rows: 1
@@ -534,14 +536,18 @@ and the figures they name are estimates until they are closed.
    * - Item
      - Figure
      - Run
+   * - Setup margin on global routes
+     - the top's +4.8 ps against 15 ps, on its write inputs (the three other margins of both levels
+       are met)
+     - route-19
    * - RC correlation
-     - 16.33% on the top's worst path against 10% (mostly register paths to the result outputs
-       and to the tiles' write pins, estimated 12 to 16% fast), 1.42% mean
-     - route-14
+     - 12.32% on the top's worst path against 10% (the west band's operand registers to the operand
+       pins of tile 4, estimated 12% fast), 0.80% mean
+     - route-19
    * - Clock spread
-     - the top's registers 64.9 ps apart at SS on the routed database against the 60 ps aim,
-       52.8 ps at FF
-     - route-14
+     - the top's registers 70.2 ps apart at SS on the routed database against the 60 ps aim,
+       60.1 ps at FF
+     - route-19
    * - Surviving mutants
      - 2 control mutants in the tile and 7 mutants at the top (2 of 30 and 5 of 20 control
        mutants), each argued unreachable from the ports (or, for one counter bit, 2^28 transfers
