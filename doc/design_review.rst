@@ -5,10 +5,10 @@ Malegaon-TWA design review
 The plan of the array was reviewed before design work by working concrete cases through it and
 recomputing its budgets. Findings R1 to R10 come from that review and C1 to C4 from a second review
 of the corrected plan. Every finding below was fixed in the design or in its documents, and no
-requirement was eased. The table gives each failing case, its severity, the fix and what covers
-it, either a bench case by its name in the design's test list or a check or sign-off item with the
-run that made it. The project's checks ran on run route-19, the layout of commit 5d00782, which
-carries both repairs of the west band's write port. Scan shift, flat timing, the SLVT share,
+requirement was eased. The table gives each failing case, its severity, the fix and what covers it,
+either a bench case by its name in the design's test list or a check or sign-off item with the run
+that made it. The project's checks ran on run route-19, the layout of release 1.2 (commit 5d00782),
+which carries the repairs of the west band's write port. Scan shift, flat timing, the SLVT share,
 equivalence, the routed-stage gate and the regression passed there, the tile met its four stage
 margins and the top three of them. The top missed its setup margin on global routes, its RC
 correlation and the 60 ps aim for its routed register spread, and none of these bears on a finding

@@ -504,14 +504,14 @@ instance. Otherwise the top's Liberty views stand for the block at each corner.
 Open items and estimates
 ========================
 
-These notes describe the design at commit 5d00782 (run route-19), which no release carries yet.
-Both levels pass sign-off there (SIGNOFF PASS in signoff-tile-19 and signoff-top-19, both
-recorded), and the tile's release run passed. Release 1.1 (commit 0949c4a) is the latest release,
-and the notes at that commit give its values, those at commit d8242b2 release 1.0's. The items
-below are open, and the figures they name are estimates until they are closed.
+These notes describe release 1.2 (commit 5d00782, run route-19). Both levels pass sign-off
+there (SIGNOFF PASS in signoff-tile-19 and signoff-top-19, both recorded) and in the release runs
+of both levels. The notes at commit d8242b2 give release 1.0's values and those at commit 0949c4a
+release 1.1's. The items below are open, and the figures they name are estimates until they are
+closed.
 
 * Releases 1.0 and 1.1 have three faults at the west band's write port, which commits 5895c61
-  and b36000e repair and the design described here carries.
+  and b36000e repair and release 1.2 carries.
   In the earlier releases ``wr_ready`` can be 1 for one cycle while an order-breaking write to a
   busy tile is held behind another break, to the same tile or to one that goes idle a cycle later,
   and the write accepted then waits behind them, so no write is lost and the order holds. A write

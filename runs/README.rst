@@ -919,3 +919,15 @@ signoff-top-19) and holds the figures that later sign-off runs of each level are
        was killed for memory; port registers within 34.6 ps of the mean; margin on global
        routes +4.8 missed; flat timing +4.1 / +7.0; top RC correlation 12.32% missed
      - `route-19.rst <route-19.rst>`_
+   * - route-19-release
+     - 5d00782 (route-19's checkout)
+     - both
+     - release runs and make handoff
+     - tile +31.3, top +4.0 (sign-off)
+     - 0
+     - tile +16.2, top +9.6 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS with the release bars (tile 29 items, top 30), figures equal to the record; 26
+       hand-off views, read back +4.1 ps setup SS and +10.5 ps hold FF at the top
+     - `signoff-top-19-release.txt <signoff-top-19-release.txt>`_

@@ -138,10 +138,11 @@ Hand-off and release runs
 -------------------------
 
 ``make handoff`` on route-19's databases wrote all 26 views and read every port's times back
-unchanged. Read back with the netlist and SPEF, the top gives +4.1 ps of setup at SS and +10.5 ps
-of hold at FF, and the tile +24.1 ps and +16.1 ps. The tile's release run (``signoff run
+unchanged. Read back with the netlist and SPEF, the top gives +4.1 ps of setup at SS and +10.5 ps of
+hold at FF, and the tile +24.1 ps and +16.1 ps. The tile's release run (``signoff run
 signoff/twa_tile.toml --release`` in the same checkout) passed with 29 items, its figures equal to
-the record. The top's release run was not made.
+the record. The top's release run passed with 30 items in 58 minutes, its figures equal to the
+record as well (``runs/signoff-top-19-release.txt``). Release 1.2 is declared at commit 5d00782.
 
 Not checked
 -----------
