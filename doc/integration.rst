@@ -525,9 +525,11 @@ closed.
 * ``make handoff`` ran on route-19's databases, the ones that signoff-tile-19 and signoff-top-19
   read, where it wrote all 26 views and read every port's times back unchanged. The views are
   not committed, so build them at commit 5d00782 as Hand-off views describes.
-* The project's own aims are still missed on the items below, each listed in ``signoff/pending``
-  with its cause. Sign-off passes with them, and flat timing across both levels meets setup and
-  hold (+4.1 ps at SS and +7.0 ps at FF on route-19).
+* Release 1.2 misses two requirements of the block, the first two items below: the block is
+  therefore not signed off, although both sign-off runs pass. The other items are the project's
+  own aims. Each item is listed with its cause in ``signoff/pending``, the clock spread in the
+  README's open items. Flat timing across both levels meets setup and hold (+4.1 ps at SS and
+  +7.0 ps at FF on route-19).
 
 .. list-table:: Items still open
    :header-rows: 1
@@ -549,7 +551,7 @@ closed.
        60.1 ps at FF
      - route-19
    * - Surviving mutants
-     - 2 control mutants in the tile and 7 mutants at the top (2 of 30 and 5 of 20 control
-       mutants), each argued unreachable from the ports (or, for one counter bit, 2^28 transfers
-       away)
-     - signoff-tile-14, signoff-top-14
+     - 5 at the top (mutant 2 of 30, and control mutants 90, 96, 99 and 113 of 20) and 2 in the
+       tile (control mutants 91 and 105), each argued to change no output that the specification
+       defines under the port rules, except mutant 90, whose counter bit is 2^28 transfers away
+     - signoff-tile-19, signoff-top-19
